@@ -4,6 +4,8 @@ PYTHON   ?= python3
 YOSYS    ?= yosys
 OPENROAD ?= openroad
 THREADS  ?= 8
+ROUTE_END_ITER ?= 64
+export ROUTE_END_ITER
 
 export FLOW_BUILD := build
 export THREADS
@@ -110,7 +112,7 @@ build/grt/ble_capture.odb: build/grt/inputs.sha256
 route: build/route/ble_capture.odb
 
 build/route/inputs.sha256: build/grt/ble_capture.odb flow/setup.tcl flow/route.tcl $(SETUP) FORCE
-	$(call stamp,$(OPENROAD_VERSION) $(THREADS))
+	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(ROUTE_END_ITER))
 
 build/route/ble_capture.odb: build/route/inputs.sha256
 	$(OPENROAD_RUN) -log build/route/openroad.log flow/route.tcl

@@ -47,9 +47,13 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+# The marker file is written after every iteration, so that a long run can
+# be read while it goes on. ROUTE_END_ITER bounds the iterations.
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 detailed_route \
     -output_drc $out/drc.rpt \
-    -droute_end_iter 64 \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $end_iter \
     -verbose 1
 
 check_antennas -report_file $out/antenna.rpt
