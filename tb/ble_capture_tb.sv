@@ -610,8 +610,66 @@ module ble_capture_tb;
     play_case("learn_csa1", 70);
     reset_all();
     play_case("learn_csa2", 70);
+    learn_remap_ring_resets();
+  endtask
+
+  // A ring reset that cuts an LT read leaves the core waiting for the link table, and the first
+  // access after the reset must still be answered once the table is free. The data packets of
+  // learn_remap come in groups of three, whose follow-ups run back to back from about 2.9 us
+  // after the group's frame, for up to 190 cycles each. One LT read per group is timed into
+  // them, swept over 2 us. A read that waited comes back a few ring cycles late.
+  task automatic learn_remap_ring_resets();
+    longint groups [$];
+    int latencies [$];
+    int shortest;
+    int waited = 0;
+    longint start_cycle;
+    realtime when;
+
     reset_all();
-    play_case("learn_remap", 70);
+    prepare_case("learn_remap");
+    sink.set_ready(70, seed);
+    foreach (sink.expected[k]) begin
+      if (!sink.expected[k].head[27] && !(sink.expected[k].frame inside {groups})) begin
+        groups.push_back(sink.expected[k].frame);
+      end
+    end
+    groups.sort();
+
+    fork
+      source.play();
+      begin
+        wait_position(1);
+        foreach (groups[n]) begin
+          when = source.start_time + realtime'(groups[n]) * FrameTime + 2900.0 + 2000.0 * n / groups.size();
+          if (when - $realtime < 1000.0) begin
+            continue;
+          end
+          #(when - 320.0 - $realtime);
+          host.send({OpWrite, 6'd0, RegLtCmd, LtRead});
+          #3.3;
+          ring_rst_n = 1'b0;
+          @(posedge ring_clk);
+          #11.9;
+          ring_rst_n = 1'b1;
+          repeat (2) @(posedge ring_clk);
+          start_cycle = host.cycle;
+          host.expect_read(RegId, IdValue, "first read after a ring reset that cut an LT read");
+          latencies.push_back(int'(host.cycle - start_cycle));
+        end
+      end
+    join
+    conclude_case(1'b1);
+
+    shortest = latencies.min()[0];
+    foreach (latencies[n]) begin
+      waited += latencies[n] > shortest + 1;
+    end
+    $display("learn_remap: %0d ring resets cut an LT read, the read after %0d of them waited for the link table",
+             latencies.size(), waited);
+    if (waited == 0) begin
+      fail("no read after a ring reset met the link table still busy with the LT read before it");
+    end
   endtask
 
   // Quarter-symbol timing offsets, weak packets inside a near full-scale one, and a tone just
