@@ -905,6 +905,59 @@ module ble_capture_tb;
     conclude_case(1'b0, 1'b1);
   endtask
 
+  // Short core resets, each while the DFT sends the frame in which the candidates of one
+  // reset_burst burst come to their lookups. The DFT must drop that frame with the rest of the
+  // core. A pass that reached the demodulator after the reset would still hold a candidate of
+  // the old channel state, and its lookup would meet the clearing of the tag valid bits and be
+  // counted in DET_DROP. In a run without resets the lookups of a burst leave 3.28 to 3.54 us
+  // after its last access-address bit. The sample grid moves with every restart, so the resets
+  // are swept over 700 ns around that frame.
+  localparam realtime BurstLookupDelay = 3290.0;
+
+  task automatic short_core_resets();
+    logic [31:0] bursts [17];
+    logic [31:0] drops;
+    realtime when;
+    int count;
+
+    reset_all();
+    prepare_case("reset_burst");
+    bursts[0] = 32'hA5C3_5A3C;
+    $readmemh({case_root, "/reset_burst/bursts.hex"}, bursts);
+    count = bursts[0];
+    if (count < 1 || count > 16 || bursts[count] === 32'hA5C3_5A3C) begin
+      fail("reset_burst: bursts.hex missing or short");
+      return;
+    end
+    sink.set_ready(100, seed);
+
+    fork
+      source.play();
+      begin
+        wait_position(1);
+        for (int burst = 0; burst < count; burst++) begin
+          when = source.start_time + realtime'(bursts[burst + 1]) * 12.5 + BurstLookupDelay - 350.0
+                 + 700.0 * burst / count;
+          #(when - $realtime);
+          core_rst_n = 1'b0;
+          sink.note_core_reset();
+          counters_before = '{default: 0};
+          control = CtrlDefault;
+          #2.0;
+          core_rst_n = 1'b1;
+          sink.quiet(2_000.0);
+
+          wait_ready();
+          host.read(RegSmpLost + 16'(DetDrop), drops);
+          if (drops != 0) begin
+            fail($sformatf("DET_DROP reads %0d after a short core reset in burst %0d", drops, burst));
+          end
+        end
+      end
+    join
+    conclude_case(1'b0, 1'b1);
+  endtask
+
   // A core reset pulse, with a ring access arriving while the core is held
   task automatic core_reset_pulse(input longint frame, input bit access_in_reset);
     core_rst_n = 1'b0;
@@ -1052,7 +1105,10 @@ module ble_capture_tb;
     string domain = "core";
     void'($value$plusargs("domain=%s", domain));
     case (domain)
-      "core": run_core_resets();
+      "core": begin
+        run_core_resets();
+        short_core_resets();
+      end
       "smp": run_smp_resets();
       "ring": run_ring_resets();
       default: fail($sformatf("unknown reset domain %s", domain));
