@@ -922,7 +922,7 @@ module ble_capture_tb;
 
     reset_all();
     prepare_case("reset_burst");
-    bursts[0] = 32'hA5C3_5A3C;
+    bursts = '{default: 32'hA5C3_5A3C};
     $readmemh({case_root, "/reset_burst/bursts.hex"}, bursts);
     count = bursts[0];
     if (count < 1 || count > 16 || bursts[count] === 32'hA5C3_5A3C) begin
