@@ -165,6 +165,15 @@ for the global-route figures. Hold is at the fast corner.
      -
      -
      - 24, then 25 of 30 caught, 17 of 20 control
+   * - mutants-6
+     - 26d08a0 (bench b8637f7)
+     - mutation check
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 caught, 17 of 20 control
    * - route-1
      - after the link-table and reset merges
      - global routing, stopped
