@@ -40,8 +40,8 @@ from 838df63, all on the frozen RTL.
 | Max transition | 0.35 ns clock, 0.75 ns data | none after the clock tree's repair; at global route about 110 filter-bank data pins up to 1.70 ns | route-2 |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | Metal5 straps over the rows and the macros, TopMetal1 straps; global route on Metal2 to Metal5 with no overflow, clock nets on Metal4 and Metal5 | route-2 |
 | Static IR drop | 3% per rail | not analyzed: no routed database yet | |
-| Coverage | 90% of lines and branches | 95.9% lines, 93.6% branches | signoff coverage, mutants-5 |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85.0% (17 of 20) | mutants-5 |
+| Coverage | 90% of lines and branches | 95.9% lines, 93.6% branches | signoff coverage, mutants-6 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 85.0% (17 of 20) | mutants-6 |
 
 Closed so far: the specification and both review tables; the reference model and the committed
 cases; the whole RTL at full size, frozen; seven unit benches and the skewed-synchronizer reset runs;
@@ -61,7 +61,8 @@ Open:
   14,000 of them on Metal2 (runs/route-2.rst). The GDS, the clock-layer check on wires, DRC, LVS, IR drop, the
   hand-off views and the whole `signoff run` in both modes have therefore not run.
 - Synthesis merges the nine unit reset stages into one register; recovery meets at global route.
-- The mutation bar over all modules is missed by one mutant (25 of 30, signoff/pending).
+- Mutants 4, 8 and 23 survive the mutation check (27 of 30 caught). Each shows in tb/unit/frontend_tb.sv
+  but not at the block's ports (runs/mutants-6.rst).
 - The block is about twice the planned cell count (runs/synth-1.rst).
 - The 12-cycle match is counted from the lookup request of a confirmed detection. A detection now
   waits two symbols before its lookup, to drop copies of a much louder packet (doc/plan.rst,
