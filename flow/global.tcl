@@ -84,14 +84,13 @@ foreach inst [$block getInsts] {
 # Placement is not timing-driven. Its first timing pass runs repair_design
 # on the unbuffered netlist, free to resize flops, and had not finished after
 # ten minutes. Repair and timing repair follow in the place stage.
-# The placer sizes its density bins from each guide's average cell, which
-# gave the middle guide eight bins of 392 x 266 um. A bin that wide averages
-# the matcher's 162 um channels with the empty tag island, and the channels
-# came out full. A 64 x 64 grid makes the bins 67 x 14 um. Routability
-# mode widens the cells where the router's estimate is crowded: without it
-# the matcher's south channel and the filter bank's south edge overflowed
-# global routing by 51,000 tracks, with it by 5,900 (runs/route-1.rst).
-global_placement -density 0.70 -bin_grid_count 64 -routability_driven -pad_left 1 -pad_right 1
+# The placer sizes its density bins from each guide's average cell, and
+# bins hundreds of um wide let the matcher's channels and the filter bank's
+# south rows fill up. A 128 x 128 grid makes them 34 x 7 um. Routability mode
+# widens cells where the estimate is crowded, but it also raises a guide's
+# target density, up to 0.94 in route-2, so the raise is capped at 0.72
+# (runs/route-1.rst, runs/route-3.rst).
+global_placement -density 0.62 -routability_max_density 0.72 -bin_grid_count 128 -routability_driven -pad_left 1 -pad_right 1
 
 foreach group [dict values $groups] {
     odb::dbGroup_destroy $group

@@ -50,6 +50,7 @@ proc timing_summary {} {
 estimate_parasitics -global_routing
 set timing_before [timing_summary]
 puts "after global routing: $timing_before"
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3 > $out/timing_first.rpt
 
 # Repair on routed estimates
 # The tree cells stay where the clock stage put them.
@@ -62,6 +63,7 @@ utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/congestion_repair.rpt
 set overflow [routed_overflow [utl::teeStringEnd]]
 estimate_parasitics -global_routing
+
 set timing_after [timing_summary]
 puts "after repair: $timing_after"
 report_checks -path_delay max -scenes slow -digits 3
