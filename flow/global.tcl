@@ -81,17 +81,80 @@ foreach inst [$block getInsts] {
     [dict get $guide_of [expr {[dict exists $guide_of $unit] ? $unit : "u_regs"}]] addInst $inst
 }
 
+# Row-less area of the guides
+# The placer takes the bounding box of a guide as its area. It sees neither
+# the macros nor their halos inside that box, and sent 7,600 cells there,
+# which legalization then piled against the halos (runs/route-3.rst). Fixed
+# fill cells over every stretch of the box without a row stand in for them
+# during global placement only.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows_at [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fills {}
+foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+    set master [[ord::get_db] findMaster $name]
+    lappend fills [list $master [$master getWidth]]
+}
+set core [$block getCoreArea]
+set stand_ins {}
+foreach {name group} $groups {
+    set region [$block findRegion $name]
+    set x_min [$core xMax]
+    set y_min [$core yMax]
+    set x_max [$core xMin]
+    set y_max [$core yMin]
+    foreach box [$region getBoundaries] {
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set y_min [expr {min($y_min, [$box yMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+        set y_max [expr {max($y_max, [$box yMax])}]
+    }
+    for {set y [expr {[$core yMin] + (($y_min - [$core yMin]) / $row_height) * $row_height}]} {$y < $y_max} {incr y $row_height} {
+        set covered [lsort -integer -index 0 [expr {[dict exists $rows_at $y] ? [dict get $rows_at $y] : {}}]]
+        set gaps {}
+        set start $x_min
+        foreach span $covered {
+            lassign $span a b
+            if {$a > $start} {
+                lappend gaps [list $start [expr {min($a, $x_max)}]]
+            }
+            set start [expr {max($start, $b)}]
+        }
+        if {$start < $x_max} {
+            lappend gaps [list $start $x_max]
+        }
+        foreach gap $gaps {
+            lassign $gap x end
+            foreach fill $fills {
+                lassign $fill master width
+                while {$x + $width <= $end} {
+                    set inst [odb::dbInst_create $block $master "guide_stand_in_[llength $stand_ins]"]
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus FIRM
+                    $group addInst $inst
+                    lappend stand_ins $inst
+                    incr x $width
+                }
+            }
+        }
+    }
+}
+puts "guide stand-ins: [llength $stand_ins] fill cells"
+
 # Placement is not timing-driven. Its first timing pass runs repair_design
 # on the unbuffered netlist, free to resize flops, and had not finished after
 # ten minutes. Repair and timing repair follow in the place stage.
-# The placer sizes its density bins from each guide's average cell, and
-# bins hundreds of um wide let the matcher's channels and the filter bank's
-# south rows fill up. A 128 x 128 grid makes them 34 x 7 um. Routability mode
-# widens cells where the estimate is crowded, but it also raises a guide's
-# target density, up to 0.94 in route-2, so the raise is capped at 0.72
-# (runs/route-1.rst, runs/route-3.rst).
+# Routability mode widens cells where the estimate is crowded, but it also
+# raises a guide's target density, up to 0.94 in route-2, so the raise is
+# capped. Bins of 34 x 7 um keep the fill even within a guide.
 global_placement -density 0.62 -routability_max_density 0.72 -bin_grid_count 128 -routability_driven -pad_left 1 -pad_right 1
 
+foreach inst $stand_ins {
+    odb::dbInst_destroy $inst
+}
 foreach group [dict values $groups] {
     odb::dbGroup_destroy $group
 }
