@@ -8,6 +8,24 @@ set ::clock_tree_built 1
 read_constraints
 set_layers
 
+# Net names
+# The clock-tree stage names some nets after the buffers that drive them.
+# Yosys then cannot read the netlist (a cell and a wire of one name), and a
+# SPEF node of such a net reads as an instance pin.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new "${name}_net"
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        append new _
+    }
+    $net rename $new
+    incr renamed
+}
+puts "nets renamed: $renamed"
+
 # Metal fill for the density rules
 density_fill -rules $kit(platform)/fill.json
 global_connect

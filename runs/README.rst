@@ -192,3 +192,21 @@ for the global-route figures. Hold is at the fast corner.
      - 0
      - 43,433 and 19,010 router markers after the first two iterations
      - 62,856 cells, die 4,322.88 x 876.96 um
+   * - route-3
+     - 26d08a0 (frozen)
+     - global routing of three placements; detailed routing of C stopped in its third iteration
+     - -0.521 (C)
+     - -13.6 (C)
+     - +0.050 (C)
+     - 0
+     - 41,581 and 15,161 router markers after the first two iterations (C)
+     - target 0.62, raise capped at 0.72, 128 x 128 bins
+   * - route-4
+     - 26d08a0 (frozen)
+     - detailed routing, antenna repair, final database and GDS
+     - -0.342 (global route)
+     - -2.2 (global route)
+     - +0.041 (global route)
+     - 0
+     - 0 router markers after the fifth iteration, 0 antenna nets after three repair rounds
+     - guides' row-less area filled during global placement

@@ -1,0 +1,107 @@
+route-4: the frozen RTL routed clean
+====================================
+
+The frozen RTL (26d08a0) with the flow of commit 200559b: route-3's placer
+settings, and fixed fill cells standing in for the row-less area of each
+guide during global placement. The stages ran with THREADS=3 up to the
+global route and THREADS=12 from detailed routing on.
+
+Placement and clock trees
+-------------------------
+
+The global placement stage put 35,860 stand-in fill cells into the four
+guides, which raised the minimum density of every guide to its fill::
+
+   guide stand-ins: 35860 fill cells
+   [INFO GPL-0057] Target density at minimum routing congestion: 0.7400 (front_cells)
+   [INFO GPL-0057] Target density at minimum routing congestion: 0.7400 (middle_cells)
+
+After the clock tree and repair, 100 squares of 20 um are 90% full or more,
+against 1,161 in route-2 and 691 in route-3's C, and none of them 100%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-2
+     - route-3 (C)
+     - route-4
+   * - Setup WNS / TNS placed
+     - -0.62 / -11.5 ns
+     - -0.14 / -0.84 ns
+     - -0.04 / -0.05 ns
+   * - after the clock tree, repaired
+     - -0.301 / -4.1 ns
+     - -0.276 / -2.0 ns
+     - -0.123 / -0.6 ns
+   * - at global route, before repair
+     - -2.056 / -182.3 ns
+     - -0.906 / -81.2 ns
+     - -0.667 / -77.5 ns
+   * - at global route, repaired
+     - -2.102 / -45.1 ns
+     - -0.521 / -13.6 ns
+     - -0.342 / -2.2 ns
+   * - Hold WNS (fast) at global route
+     - +0.033 ns
+     - +0.050 ns
+     - +0.041 ns
+   * - Slew and fanout violations at global route
+     - about 110
+     - 26
+     - one fanout of 10
+   * - Router markers after iterations 1, 2, 3, 4
+     - 43,433, 16,375, stopped
+     - 41,581, 15,161, stopped
+     - 29,088, 6,239, 5,502, 56, then 0
+   * - Antenna nets after detailed routing
+     - not reached
+     - not reached
+     - 18
+
+Skew and insertion delay on the global-route database (placement
+parasitics, flow/report_clock_skew.py) are 0.344 ns and 2.802 ns at the
+slow corner and 0.129 ns and 1.266 ns at the fast one, with SRAM leads of
+0.46 to 0.57 ns at slow. The shift simulation of all eight chains passes on
+that database.
+
+Detailed routing
+----------------
+
+Detailed routing ended after its fifth iteration with no marker, in 24.5
+minutes::
+
+   [INFO DRT-0199]   Number of violations = 56.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 18 net violations.
+
+The 18 nets over the antenna ratio include three clock trunk nets
+(core_clk_tap_0, _1 and _5_south), whose double-width Metal4 spines reach a
+cumulative ratio of up to 357 against 200. The global route's two repair
+rounds had left none.
+
+Antenna repair after detailed routing
+-------------------------------------
+
+A stage after detailed routing took the fill out, let repair_antennas put
+diodes on what check_antennas found, filled again and routed the touched
+nets, for up to three rounds. It left no antenna net and no router marker
+(25, 7 and more diodes)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   antenna rounds: 3, nets left: 0
+
+The signoff run on that database then found 131 clock nets open and 241
+Min_Area markers on Metal4 and Metal5::
+
+   fail opens: 131 of 89908 signal nets open: core_clk (core_clk_pin_buffer/A
+     on Metal1 at 20.450 440.165 um does not reach port core_clk), ...
+   fail rules/Min_Area/Metal5: 149 in .../routing/violations.txt
+
+The reroutes of those rounds had written 154 double-width segments of the
+clock rule as single points (in the DEF, ``NEW Metal4 ( 1339200 504000 200 )``
+where the detailed route had ``( 1339200 482160 200 ) ( * 648480 200 )``),
+although the router reported no marker. The detailed-routing database has
+none of them. The stage was dropped, and the final database is made from
+the detailed-routing database, with its 18 antenna nets.
