@@ -1362,8 +1362,11 @@ with dft40 (front), the demodulator shares one with the matcher (middle),
 and the learner, which reads the same byte stream as the record builder,
 shares the record builder's (back). Guides leave out the tag island, and a
 top-level cell joins the guide of the unit that it connects to. The global
-placer works on a 64 x 64 grid of density bins in routability mode
-(runs/route-1.rst). Every macro keeps a 40 um halo, and the rows are cut under
+placer takes the bounding box of a guide as its area, so during global
+placement fixed fill cells stand in for every stretch of that box without
+rows (macros and halos), and are removed afterwards. It works on a 128 x 128
+grid of density bins in routability mode, at a target density of 0.62 that
+routability may raise to 0.72 at most (runs/route-1.rst, runs/route-3.rst). Every macro keeps a 40 um halo, and the rows are cut under
 each macro and its halo. A soft blockage is added wherever two macros of a
 row leave a gap wider than two halos and narrower than four, and with the
 stretches above no such gap exists. The script finds the macros and ports by

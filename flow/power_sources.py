@@ -46,15 +46,16 @@ def main():
                 if box.isVia() or box.getTechLayer().getName() != LAYER or box.getDY() < box.getDX():
                     continue
                 center = (box.xMin() + box.xMax()) // 2
-                low, high = straps.get(center, (box.yMin(), box.yMax()))
-                straps[center] = (min(low, box.yMin()), max(high, box.yMax()))
+                straps.setdefault(center, []).append((box.yMin(), box.yMax()))
         if not straps:
             finish(1, f"{net_name} has no {LAYER} strap")
         points = []
         y = die.yMin() / dbu + offset
         while y < die.yMax() / dbu:
-            for center, (low, high) in sorted(straps.items()):
-                if low / dbu <= y <= high / dbu:
+            for center, spans in sorted(straps.items()):
+                # The east-most columns come in pieces, and a feed point
+                # must lie on one of them.
+                if any(low / dbu <= y <= high / dbu for low, high in spans):
                     points.append(f'["{LAYER}", {center / dbu:.3f}, {y:.3f}]')
             y += CHIP_PITCH_UM
         if not points:
