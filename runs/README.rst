@@ -203,10 +203,10 @@ for the global-route figures. Hold is at the fast corner.
      - target 0.62, raise capped at 0.72, 128 x 128 bins
    * - route-4
      - 26d08a0 (frozen)
-     - detailed routing, antenna repair, final database and GDS
-     - -0.342 (global route)
-     - -2.2 (global route)
-     - +0.041 (global route)
+     - GDS and a whole signoff run (SIGNOFF FAIL)
+     - -1.211 (signoff, slow, maximum RC)
+     - -65.3 (signoff)
+     - -0.027 (signoff, fast)
      - 0
-     - 0 router markers after the fifth iteration, 0 antenna nets after three repair rounds
-     - guides' row-less area filled during global placement
+     - 0 router markers after the fifth iteration; DRC_ROW
+     - 90,102 cells after global routing, guides' row-less area filled during global placement

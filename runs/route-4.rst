@@ -105,3 +105,76 @@ where the detailed route had ``( 1339200 482160 200 ) ( * 648480 200 )``),
 although the router reported no marker. The detailed-routing database has
 none of them. The stage was dropped, and the final database is made from
 the detailed-routing database, with its 18 antenna nets.
+
+Final database and sign-off
+---------------------------
+
+final.tcl renames the 156 nets that carry the name of a buffer (the first
+final database could not be read by Yosys), adds density fill, writes the
+database, netlists, abstract and SDC, extracts and streams the GDS with the
+kit's cell and SRAM layouts. The Liberty views of all three corners were
+then written, each in a session of its own. A whole
+``signoff run signoff/ble_capture.toml -j 11 --record`` on that database
+gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Verdict
+     - Figures
+   * - lock, design, size, bench, coverage, mutants
+     - pass
+     - 17 bench items, 95.9% lines and 93.6% branches, 27 of 30 mutants
+   * - placement, macros, grid, routing
+     - pass
+     - no router marker, no open, no short
+   * - structure, equiv, crossings, gatesim
+     - pass
+     - 24 gate-level runs on the synthesized and final netlists
+   * - parasitics, corners, clocks, sdc, constrained, exceptions, power
+     - pass
+     -
+   * - lvs
+     - pass
+     - 12 of 12 items, the SRAMs as the kit's black boxes
+   * - antenna
+     - fail
+     - 18 nets
+   * - electrical
+     - fail
+     - 181 pins over the slew limit at slow (worst 1.202 ns), 12 SRAM outputs over 64 fF
+   * - slack
+     - fail
+     - setup -1.211 ns (func, slow, 263 endpoints); hold -0.027 ns (func, fast, 7 endpoints), -1.674 ns (shift, slow, 78 endpoints)
+   * - rtl
+     - fail
+     - 3,811 registers on one side only, 1,594 registers and 64 macro inputs differ
+   * - ir
+     - error
+     - a feed point off the straps
+   * - drc
+     - DRC_VERDICT
+     - DRC_FIGURES
+
+The worst setup path runs from u_match.queue_head[1] to u_match.at[16].
+Two fanout buffers on it drive 265 fF and 358 fF: their loads sit north and
+south of the tag island, and the route goes round the island through the
+channel west of it::
+
+   4  265.4843  0.8456  0.6818  4.7334 ^ fanout15180/X (sg13g2_buf_2)
+   4  357.7534  1.1315  1.0906  5.8240 ^ fanout15173/X (sg13g2_buf_2)
+
+The flow's own report on the final database, extracted at nominal RC with
+the slow corner's cells, met setup by 0.823 ns and saw no slew violation,
+so the gap to sign-off lies in the corner's RC and in what a session with
+both corners loaded reports. The global route had estimated these nets
+below the slew limit with a 10% margin.
+
+The project's own checks (tests/own_checks.sh) pass except the clock-layer
+check: 175 wires of 133 clock nets above the leaf buffers run on Metal2 and
+Metal3, up to 9.8 um long where the router reaches buffer pins. Skew and
+insertion delay with the signoff run's extracted parasitics are 0.377 ns
+and 2.983 ns at slow and 0.155 ns and 1.308 ns at fast, against 0.6 ns and
+3.0 ns. The shift simulation passes on the final database.

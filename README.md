@@ -10,7 +10,7 @@ table from CONNECT_IND PDUs, and matched packets leave at the east end as timest
 32-bit valid/ready stream. Configuration and counters are reached over a daisy-chained register
 ring. The block is a 5:1 strip with ten SRAM macros in two rows.
 
-![Placed layout of the frozen RTL, run route-2](runs/route-2-placed.png)
+![Routed layout of the frozen RTL, run route-4](runs/route-4-routed.png)
 
 The specification is in doc/plan.rst (the design, memories bit by bit, clocking, floorplan and the
 derived budgets) and doc/interface.rst (ports, ring frames, registers, records and the outcome
@@ -19,55 +19,63 @@ block, and doc/design_review.rst keeps the reviews of the plan.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit 26d08a0 (doc/plan.rst, Outline). The frozen design
-is placed, its clock trees are built and it is globally routed with no overflow and no antenna
-violation. Its detailed routing left 43,433 router markers after the first iteration and 19,010
-after the second, and was stopped, so no GDS, DRC, LVS, IR-drop or whole `signoff run` result exists yet. Figures below
-name the run that made them; the runs and their commits are in runs/README.rst. In route-2 the
-placement comes from the flow of commit 3036ac0, the clock trees from 6f45d77 and the global route
-from 838df63, all on the frozen RTL.
+**Not signed off.** The RTL is frozen at commit 26d08a0 (doc/plan.rst, Outline). In run route-4
+(flow of commit e1f6db3) the frozen design is placed, clocked, routed with no router marker and
+streamed to GDS, and a whole `signoff run signoff/ble_capture.toml` in func and shift at the slow,
+typical and fast corners ended SIGNOFF FAIL. Its failing items are listed in signoff/pending with
+their figures. LVS, routing, equivalence, crossings, the gate-level runs and the mutation check
+pass; antenna, electrical, slack and rtl fail. IR drop could not run in that run, because ten
+feed points lay off the straps; run again with the points fixed, it passes. Figures below name the run
+that made them; the runs and their commits are in runs/README.rst.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns | placed -0.62 ns WNS, -11.5 ns TNS (target -0.36 ns); after the clock tree and its repair -0.301 ns, -4.1 ns; at global route, repaired, -2.102 ns, -45.1 ns | route-2 |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.027 ns at the fast corner after the clock tree, +0.033 ns at global route | route-2 |
-| Core skew, insertion delay | 0.6 ns, 3.0 ns | 0.416 ns and 2.914 ns at slow, 0.175 ns and 1.300 ns at fast, placement parasitics | route-2 |
-| SRAM clock lead | about 0.5 ns ahead of the read registers | 0.45 to 0.56 ns at slow | route-2 |
+| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns | signoff, func at slow with maximum RC: -1.211 ns WNS, 263 endpoints; placed -0.04 ns (target -0.36 ns); repaired global route -0.342 ns | route-4 |
+| Hold, slow and fast | uncertainty 0.05 ns | signoff func: -0.015 ns (slow), -0.016 ns (typical), -0.027 ns (fast), 2, 1 and 7 SRAM inputs; shift: -1.67 ns at slow on 78 crossing paths | route-4 |
+| Core skew, insertion delay | 0.6 ns, 3.0 ns | 0.344 ns and 2.802 ns at slow, 0.129 ns and 1.266 ns at fast, global-route database, placement parasitics | route-4 |
+| SRAM clock lead | about 0.5 ns ahead of the read registers | 0.46 to 0.57 ns at slow | route-4 |
 | Sustained workload | 80 Msps accepted without loss | 80.000 Msps (bench_sustained_msps) | signoff bench on the frozen RTL |
 | Detection to link result | at most 12 core cycles | 12 cycles from the confirmed detection's lookup request to the merge | tb/unit/demod_tb.sv |
-| Size | about 32,000 cells planned, 64,000 ceiling | 62,856 cells (10 macros included), 1.067 mm2 of cells | route-2 |
+| Size | about 32,000 cells planned, 64,000 ceiling | 62,856 cells (10 macros included), 1.067 mm2 of cells after synthesis | route-2 |
 | Starting utilization | 52% | 51.9%; core 4,303.68 x 861.84 um, die 4,322.88 x 876.96 um (3.791 mm2) | route-2 |
-| Max transition | 0.35 ns clock, 0.75 ns data | none after the clock tree's repair; at global route about 110 filter-bank data pins up to 1.70 ns | route-2 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | Metal5 straps over the rows and the macros, TopMetal1 straps; global route on Metal2 to Metal5 with no overflow, clock nets on Metal4 and Metal5 | route-2 |
-| Static IR drop | 3% per rail | not analyzed: no routed database yet | |
-| Coverage | 90% of lines and branches | 95.9% lines, 93.6% branches | signoff coverage, mutants-6 |
-| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 85.0% (17 of 20) | mutants-6 |
+| Max transition and load | 0.35 ns clock, 0.75 ns data, Liberty's loads | 181 data pins over the slew limit at slow (worst 1.20 ns), 12 SRAM outputs over 64 fF | route-4 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no router marker, no open or short in the signoff routing check; clock nets on Metal4 and Metal5 | route-4 |
+| Antenna ratio | the kit's rules | 18 nets over, up to 357 against 200 on double-width clock spines | route-4 |
+| DRC, LVS | no violation | LVS clean; DRC DRC_FIGURE | route-4 |
+| Static IR drop | 3% per rail | 0.150% (1.8 mV) on VDD, 0.101% (1.2 mV) on VSS at 134.8 mW, fed at 517 points a rail where the chip's TopMetal2 straps cross (signoff --only power,ir after the feed-point fix) | route-4 |
+| Coverage | 90% of lines and branches | 95.9% lines, 93.6% branches | signoff coverage, mutants-6, route-4 |
+| Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 85.0% (17 of 20) | mutants-6, route-4 |
 
 Closed so far: the specification and both review tables; the reference model and the committed
 cases; the whole RTL at full size, frozen; seven unit benches and the skewed-synchronizer reset runs;
 the self-checking top bench with twelve runs; the four-state reset check; the constraints for func
-and shift with the long-life view; the flow through global routing with macros, pins, guides and
-the clock structure placed by query; the power grid with Metal5 straps over the rows and the
-macros; eight scan chains with lockup latches and a shift simulation; the clock trees with the
-double-width rule on every net above the leaf buffers; the floorplan and scan check; coverage in CI.
+and shift with the long-life view; the flow from synthesis to GDS with macros, pins, guides and the
+clock structure placed by query; the power grid with Metal5 straps over the rows and the macros;
+eight scan chains with lockup latches and a shift simulation; the clock trees with the double-width
+rule on every net above the leaf buffers; the floorplan and scan check; coverage and mutants in CI;
+a whole signoff run on the routed design.
 
 Open:
 
-- Placed setup misses the -0.36 ns target by 0.26 ns (signoff/pending). After the clock tree it is
-  -0.301 ns, but at global route a few filter-bank product paths are 2.1 ns short and about 110
-  filter-bank pins break the slew limit, from reroutes after the electrical repair
-  (runs/route-2.rst).
-- Detailed routing has not completed: its first two iterations left 43,433 and then 19,010 markers,
-  14,000 of them on Metal2 (runs/route-2.rst). The GDS, the clock-layer check on wires, DRC, LVS, IR drop, the
-  hand-off views and the whole `signoff run` in both modes have therefore not run.
-- Synthesis merges the nine unit reset stages into one register; recovery meets at global route.
+- Setup at the slow corner with maximum RC misses by 1.21 ns on 263 endpoints, mostly matcher
+  paths whose fanout buffers drive nets that detour round the tag island (a buf_2 into 358 fF).
+  The same nets give most of the 181 slew misses (signoff/pending, runs/route-4.rst).
+- Hold misses by up to 0.027 ns at seven SRAM inputs in func, and by up to 1.67 ns on 78 paths into
+  synchronizer first stages in shift, where one tester clock drives every domain.
+- 18 nets break the antenna rule after detailed routing. Repair after detailed routing broke 131
+  double-width clock nets and was dropped (runs/route-4.rst).
+- The rtl check fails: pairing the final netlist's registers with the RTL's leaves 3,811 on one
+  side only, and 1,594 registers and 64 SRAM inputs differ. The same netlist passes equiv against
+  the synthesized netlist and every bench run at gate level. The pairing has not been analyzed.
+- The clock-layer check finds 175 pieces of non-leaf clock wire on Metal2 and Metal3, up to 9.8 um,
+  where the router reaches buffer pins.
+- Synthesis merges the nine unit reset stages into one register; recovery meets.
 - Mutants 4, 8 and 23 survive the mutation check (27 of 30 caught). Each shows in tb/unit/frontend_tb.sv
   but not at the block's ports (runs/mutants-6.rst).
 - The block is about twice the planned cell count (runs/synth-1.rst).
 - The 12-cycle match is counted from the lookup request of a confirmed detection. A detection now
   waits two symbols before its lookup, to drop copies of a much louder packet (doc/plan.rst,
   Demodulator; doc/design_review.rst, SR4), so the access address ends about 2 us before the lookup.
-- The equivalence checks and gate-level simulations have not run.
 
 ## Tools
 
