@@ -208,5 +208,5 @@ for the global-route figures. Hold is at the fast corner.
      - -65.3 (signoff)
      - -0.027 (signoff, fast)
      - 0
-     - 0 router markers after the fifth iteration; DRC_ROW
+     - 0 router markers after the fifth iteration; DRC 1,576 markers (extra deck 0 unfinished)
      - 90,102 cells after global routing, guides' row-less area filled during global placement

@@ -155,8 +155,8 @@ gave:
      - error
      - a feed point off the straps
    * - drc
-     - DRC_VERDICT
-     - DRC_FIGURES
+     - fail
+     - main deck 1,318 markers (M2.b 1,288, TM1.a 28, TM1.b 2), wells 258 (NW.b1), extra decks 1 to 5 none; extra deck 0 had run 90 minutes when this was written
 
 The worst setup path runs from u_match.queue_head[1] to u_match.at[16].
 Two fanout buffers on it drive 265 fF and 358 fF: their loads sit north and
@@ -178,3 +178,26 @@ Metal3, up to 9.8 um long where the router reaches buffer pins. Skew and
 insertion delay with the signoff run's extracted parasitics are 0.377 ns
 and 2.983 ns at slow and 0.155 ns and 1.308 ns at fast, against 0.6 ns and
 3.0 ns. The shift simulation passes on the final database.
+
+DRC
+---
+
+The deck's markers gather in two places. M2.b (0.21 um spacing) and NW.b1
+(1.8 um of PWell between NWells of different nets) fire along y = 438.48 um
+from x = 2,484 to 3,268 um, where u_tag0 and u_tag1 stand back to back with
+no gap, so shapes at the two macros' shared edge come 0.05 um apart::
+
+   edge-pair: (3170.265,438.455;3170.465,438.455)|(3170.465,438.505;3170.265,438.505)
+
+TM1.a and TM1.b fire on 28 TopMetal1 pads at x = 4,290 and 4,297 um. The
+TopMetal1 columns there come in two pieces (y = 7 to 174 um and 702 to
+870 um), and flow/pdn.tcl put a Metal5-to-TopMetal1 via at every row strap
+of a column without checking that a piece covers the row, the same fault as
+in the IR feed points.
+
+Not checked
+-----------
+
+The extra-rule deck 0 had not finished after 90 minutes of its own, so the
+run's verdict line is not part of this record. The Liberty views were
+written but not compared with anything.
