@@ -22,8 +22,8 @@ block, and doc/design_review.rst keeps the reviews of the plan.
 **Not signed off.** The RTL is frozen at commit 26d08a0 (doc/plan.rst, Outline). In run route-4
 (flow of commit e1f6db3) the frozen design is placed, clocked, routed with no router marker and
 streamed to GDS, and a whole `signoff run signoff/ble_capture.toml` in func and shift at the slow,
-typical and fast corners ended SIGNOFF FAIL. Its failing items are listed in signoff/pending with
-their figures. LVS, routing, equivalence, crossings, the gate-level runs and the mutation check
+typical and fast corners has run every check but one extra DRC deck, which was still running when
+this was written. Its failing items are listed in signoff/pending with their figures. LVS, routing, equivalence, crossings, the gate-level runs and the mutation check
 pass; antenna, electrical, slack, rtl and DRC fail. IR drop could not run in that run, because ten
 feed points lay off the straps; run again with the points fixed, it passes. Figures below name the run
 that made them; the runs and their commits are in runs/README.rst.
