@@ -1305,9 +1305,11 @@ The macros stand in two rows flush with the north and south core edges, in
 data-flow order from west to east. North macros are placed R0 and south
 macros MX, so the pins of every macro, which are all on one edge, face the
 centre band where the logic runs east along the strip. The two tag macros
-stand back to back on the centre line of the matcher's stretch, u_tag0 in MX
-above it and u_tag1 in R0 below it, with their pins facing the two channels
-that separate them from the record macros.
+stand back to back about the centre line of the matcher's stretch, u_tag0
+in MX above it and u_tag1 in R0 below it, with their pins facing the two
+channels that separate them from the record macros. One row (3.78 um)
+separates them, because shapes at their shared edge broke M2.b and NW.b1
+when they touched (runs/route-4.rst).
 
 The floorplan script derives the outline from the synthesized netlist and
 places everything by rule. Each macro column keeps its own width. A channel

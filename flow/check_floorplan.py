@@ -109,9 +109,11 @@ def main():
     if tag0 is not None and tag1 is not None:
         upper, lower = box_um(tag0.getBBox(), dbu), box_um(tag1.getBBox(), dbu)
         middle = (core[1] + core[3]) / 2
-        check("tag macros back to back on the center line",
-              tag0.getOrient() == "MX" and tag1.getOrient() == "R0" and abs(upper[1] - lower[3]) < 0.01
-              and abs(upper[1] - middle) < 4.0, f"u_tag0 {tag0.getOrient()} from {upper[1]:.2f}, u_tag1 {tag1.getOrient()} to {lower[3]:.2f}")
+        gap = upper[1] - lower[3]
+        check("tag macros back to back about the center line, one row apart",
+              tag0.getOrient() == "MX" and tag1.getOrient() == "R0" and abs(gap - 3.78) < 0.02
+              and abs((upper[1] + lower[3]) / 2 - middle) < 4.0,
+              f"u_tag0 {tag0.getOrient()} from {upper[1]:.2f}, u_tag1 {tag1.getOrient()} to {lower[3]:.2f}")
 
     # Macros inside the core, on the grid, apart
     grid = tech.getManufacturingGrid()

@@ -185,7 +185,7 @@ if {$stack_match > $core_height - 2 * 20.0} {
 
 # Macro rows
 # North macros stand in R0 and south macros in MX, so all their pins face
-# the center band. The tag macros stand back to back on the center line,
+# the center band. The tag macros stand back to back about the center line,
 # u_tag0 mirrored above it and u_tag1 below it.
 proc put {path x y orientation} {
     set inst [macro $path]
@@ -200,8 +200,11 @@ foreach {column x north south} [list \
     put $north $x [expr {$core_top - [macro_height $north]}] R0
     put $south $x $core_y MX
 }
-put u_match.u_tag0 $x_match $center MX
-put u_match.u_tag1 $x_match [expr {$center - [macro_height u_match.u_tag1]}] R0
+# A gap of one row keeps the two macros' edge shapes apart (NW.b1 and M2.b
+# fired along the shared edge in route-4).
+set tag_gap 3.78
+put u_match.u_tag0 $x_match [expr {$center + $tag_gap / 2}] MX
+put u_match.u_tag1 $x_match [expr {$center - $tag_gap / 2 - [macro_height u_match.u_tag1]}] R0
 
 # Keep-outs
 # Rows are cut under each macro and its halo.
@@ -262,8 +265,8 @@ set match_south [expr {$core_y + [macro_height u_match.u_lrec1] + $halo}]
 set match_north [expr {$core_top - [macro_height u_match.u_lrec0] - $halo}]
 set recb_south [expr {$core_y + [macro_height u_recb.u_pkt1] + $halo}]
 set recb_north [expr {$core_top - [macro_height u_recb.u_pkt0] - $halo}]
-set island_south [expr {$center - [macro_height u_match.u_tag1] - $halo}]
-set island_north [expr {$center + [macro_height u_match.u_tag0] + $halo}]
+set island_south [expr {$center - $tag_gap / 2 - [macro_height u_match.u_tag1] - $halo}]
+set island_north [expr {$center + $tag_gap / 2 + [macro_height u_match.u_tag0] + $halo}]
 set guides [list \
     west [list u_smp u_fifo u_ring u_regs u_init u_rst_core u_rst_smp u_rst_ring u_rst_init u_rst_fifo u_rst_regs] [list [list $core_x $core_y $x_pfb $core_top]] \
     front [list u_pfb u_dft u_rst_pfb u_rst_dft] [list [list $x_pfb $band_south $x_dft $band_north] [list $x_dft $core_y $x_demod $core_top]] \

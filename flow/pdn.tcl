@@ -103,18 +103,26 @@ foreach {net_name first_row} {VDD 3 VSS 4} {
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
-                lappend crossings [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend crossings [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
             }
         }
     }
-    set crossings [lsort -integer -unique $crossings]
     set wire [odb::dbSWire_create $net ROUTED]
     for {set row $first_row} {$row < $row_count} {incr row 10} {
         set y [expr {[$core yMin] + $row * $row_height + $row_height / 2}]
         set half [expr {$strap_width / 2}]
         foreach segment [strap_segments $y $half] {
             lassign $segment x0 x1
-            set joins [lmap x $crossings { expr {$x - $via_half >= $x0 && $x + $via_half <= $x1 ? $x : [continue]} }]
+            # A TopMetal1 column can come in pieces, so a via needs a piece
+            # that covers its row.
+            set joins {}
+            foreach crossing $crossings {
+                lassign $crossing x low high
+                if {$x - $via_half >= $x0 && $x + $via_half <= $x1 && $y - $via_half >= $low && $y + $via_half <= $high} {
+                    lappend joins $x
+                }
+            }
+            set joins [lsort -integer -unique $joins]
             if {![llength $joins]} continue
             odb::dbSBox_create $wire $metal5 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
             incr row_straps
