@@ -53,11 +53,15 @@ puts "after global routing: $timing_before"
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {cap slew fanout} -digits 3 > $out/timing_first.rpt
 
 # Repair on routed estimates
-# The tree cells stay where the clock stage put them.
+# The tree cells stay where the clock stage put them. Extracted at the slow
+# corner's maximum RC, route-4 had 181 pins over the slew limit (up to
+# 1.20 ns) and 12 SRAM outputs over their load, where this stage had seen
+# none at margins of 10%, and seven SRAM inputs short of hold by up to
+# 0.027 ns at a hold margin of 0.05 ns.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/congestion_repair.rpt
@@ -72,9 +76,12 @@ write_db $out/repaired.odb
 
 # Antennas
 # Each repair round reroutes its nets with the congestion iterations, which
-# took over half an hour a round here; two rounds, and the route stage checks
-# what is left after detailed routing.
-repair_antennas -iterations 2 -ratio_margin 20
+# took over half an hour a round here; two rounds. At a margin of 20%,
+# detailed routing of route-4 left 18 nets over the ratio, by up to 1.8
+# times on the double-width clock spines, whose wire area the global route
+# counts at the default width. A margin of 50% left 19 (route-5), so the
+# misses come from detailed routes that differ from the global ones.
+repair_antennas -iterations 2 -ratio_margin 50
 check_placement -verbose
 check_antennas -report_file $out/antenna.rpt
 

@@ -210,3 +210,12 @@ for the global-route figures. Hold is at the fast corner.
      - 0
      - 0 router markers after the fifth iteration; DRC 1,576 markers (extra deck 0 unfinished)
      - 90,102 cells after global routing, guides' row-less area filled during global placement
+   * - route-5
+     - 26d08a0 (frozen)
+     - detailed routing and final database; signoff parasitics, electrical, slack and antenna only
+     - -1.126 (signoff, slow, maximum RC)
+     - -44.7 (signoff)
+     - met (func); -1.665 (shift, slow)
+     - 0
+     - 0 router markers after the seventh iteration; DRC not run
+     - route-4's clock-tree database, repair margins of 30% and 0.1 ns at global route
