@@ -59,7 +59,9 @@ Open:
 
 - Setup at the slow corner with maximum RC misses by 1.21 ns on 263 endpoints, mostly matcher
   paths whose fanout buffers drive nets that detour round the tag island (a buf_2 into 358 fF).
-  The same nets give most of the 181 slew misses (signoff/pending, runs/route-4.rst).
+  The same nets give most of the 181 slew misses (signoff/pending, runs/route-4.rst). With wider
+  repair margins at global route (route-5, timing checks only) setup misses by 1.126 ns on 123
+  endpoints, 121 pins break the slew limit and hold in func is met.
 - Hold misses by up to 0.027 ns at seven SRAM inputs in func, and by up to 1.67 ns on 78 paths into
   synchronizer first stages in shift, where one tester clock drives every domain.
 - 18 nets break the antenna rule after detailed routing. Repair after detailed routing broke 131
@@ -69,9 +71,11 @@ Open:
   the synthesized netlist and every bench run at gate level. The pairing has not been analyzed.
 - The clock-layer check finds 175 pieces of non-leaf clock wire on Metal2 and Metal3, up to 9.8 um,
   where the router reaches buffer pins.
-- DRC: the tag SRAMs stand back to back with no gap, and their edge shapes break M2.b (1,288) and
+- DRC: the tag SRAMs stood back to back with no gap, and their edge shapes break M2.b (1,288) and
   NW.b1 (258); the Metal5 row straps put 28 vias where a TopMetal1 column is missing at the east end
-  (TM1.a, TM1.b). The first of the six extra-rule decks had not finished when this was written.
+  (TM1.a, TM1.b). The first of the six extra-rule decks had not finished when this was written. The
+  floorplan and power-grid scripts now leave one row between the tag SRAMs and drop those vias
+  (commit 523d4ee); no routed database has been made with them yet.
 - Synthesis merges the nine unit reset stages into one register; recovery meets.
 - Mutants 4, 8 and 23 survive the mutation check (27 of 30 caught). Each shows in tb/unit/frontend_tb.sv
   but not at the block's ports (runs/mutants-6.rst).
