@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too. Each has a
+Every run that decided something is listed here, failed ones too. signoff.csv
+holds the figures of route-4's whole signoff run, written by ``signoff run
+--record``. Each has a
 short record beside this file. Timing is at the slow corner in func mode with
 the long-life derates (1.09 late on cells) and the specification's
 uncertainty, with ideal clocks and placement parasitics up to the place
@@ -208,7 +210,7 @@ for the global-route figures. Hold is at the fast corner.
      - -65.3 (signoff)
      - -0.027 (signoff, fast)
      - 0
-     - 0 router markers after the fifth iteration; DRC 1,576 markers (extra deck 0 unfinished)
+     - 0 router markers after the fifth iteration; DRC 30 (TM1.a and TM1.b)
      - 90,102 cells after global routing, guides' row-less area filled during global placement
    * - route-5
      - 26d08a0 (frozen)

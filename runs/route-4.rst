@@ -156,7 +156,7 @@ gave:
      - a feed point off the straps
    * - drc
      - fail
-     - main deck 1,318 markers (M2.b 1,288, TM1.a 28, TM1.b 2), wells 258 (NW.b1), extra decks 1 to 5 none; extra deck 0 had run 90 minutes when this was written
+     - 30 counted (TM1.a 28, TM1.b 2); the deck's M2.b 1,288 and NW.b1 258 at the tag macros' shared edge are left to the macros; the six extra-rule decks found nothing
 
 The worst setup path runs from u_match.queue_head[1] to u_match.at[16].
 Two fanout buffers on it drive 265 fF and 358 fF: their loads sit north and
@@ -195,9 +195,14 @@ TopMetal1 columns there come in two pieces (y = 7 to 174 um and 702 to
 of a column without checking that a piece covers the row, the same fault as
 in the IR feed points.
 
-Not checked
------------
+The drc check took 6,874 s, most of it in the first extra-rule deck. It
+counts the TopMetal1 markers only and notes that the kit's SRAMs are black
+boxes, so the shared-edge markers stay out of its figure. The run ended::
 
-The extra-rule deck 0 had not finished after 90 minutes of its own, so the
-run's verdict line is not part of this record. The Liberty views were
-written but not compared with anything.
+   SIGNOFF FAIL ble_capture (not signed off): 23 passed; failed: rtl, antenna,
+     ir, drc, slack, electrical; not applicable: frozen, rebuilt, levels,
+     faults, record
+
+With ``--record`` it wrote runs/signoff.csv, the figures that later whole
+runs are compared with. The Liberty views were written but not compared
+with anything.

@@ -22,8 +22,8 @@ block, and doc/design_review.rst keeps the reviews of the plan.
 **Not signed off.** The RTL is frozen at commit 26d08a0 (doc/plan.rst, Outline). In run route-4
 (flow of commit e1f6db3) the frozen design is placed, clocked, routed with no router marker and
 streamed to GDS, and a whole `signoff run signoff/ble_capture.toml` in func and shift at the slow,
-typical and fast corners has run every check but one extra DRC deck, which was still running when
-this was written. Its failing items are listed in signoff/pending with their figures. LVS, routing, equivalence, crossings, the gate-level runs and the mutation check
+typical and fast corners ended SIGNOFF FAIL (23 checks passed; rtl, antenna, ir, drc, slack and
+electrical failed). Its failing items are listed in signoff/pending with their figures. LVS, routing, equivalence, crossings, the gate-level runs and the mutation check
 pass; antenna, electrical, slack, rtl and DRC fail. IR drop could not run in that run, because ten
 feed points lay off the straps; run again with the points fixed, it passes. Figures below name the run
 that made them; the runs and their commits are in runs/README.rst.
@@ -41,7 +41,7 @@ that made them; the runs and their commits are in runs/README.rst.
 | Max transition and load | 0.35 ns clock, 0.75 ns data, Liberty's loads | 181 data pins over the slew limit at slow (worst 1.20 ns), 12 SRAM outputs over 64 fF | route-4 |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no router marker, no open or short in the signoff routing check; clock nets on Metal4 and Metal5 | route-4 |
 | Antenna ratio | the kit's rules | 18 nets over, up to 357 against 200 on double-width clock spines | route-4 |
-| DRC, LVS | no violation | LVS clean; DRC 1,576 markers so far: M2.b 1,288 and NW.b1 258 where the tag SRAMs abut, TM1.a 28 and TM1.b 2 on via pads off the east TopMetal1 pieces; extra-rule decks 1 to 5 clean, deck 0 still running | route-4 |
+| DRC, LVS | no violation | LVS clean; DRC 30 markers (TM1.a 28, TM1.b 2) on via pads off the east TopMetal1 pieces, all six extra-rule decks clean; the deck also marks M2.b 1,288 and NW.b1 258 where the tag SRAMs touch, which signoff leaves to the macros | route-4 |
 | Static IR drop | 3% per rail | 0.150% (1.8 mV) on VDD, 0.101% (1.2 mV) on VSS at 134.8 mW, fed at 517 points a rail where the chip's TopMetal2 straps cross (signoff --only power,ir after the feed-point fix) | route-4 |
 | Coverage | 90% of lines and branches | 95.9% lines, 93.6% branches | signoff coverage, mutants-6, route-4 |
 | Mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30), 85.0% (17 of 20) | mutants-6, route-4 |
@@ -71,11 +71,11 @@ Open:
   the synthesized netlist and every bench run at gate level. The pairing has not been analyzed.
 - The clock-layer check finds 175 pieces of non-leaf clock wire on Metal2 and Metal3, up to 9.8 um,
   where the router reaches buffer pins.
-- DRC: the tag SRAMs stood back to back with no gap, and their edge shapes break M2.b (1,288) and
-  NW.b1 (258); the Metal5 row straps put 28 vias where a TopMetal1 column is missing at the east end
-  (TM1.a, TM1.b). The first of the six extra-rule decks had not finished when this was written. The
-  floorplan and power-grid scripts now leave one row between the tag SRAMs and drop those vias
-  (commit 523d4ee); no routed database has been made with them yet.
+- DRC: the Metal5 row straps put 28 vias where a TopMetal1 column is missing at the east end
+  (TM1.a 28, TM1.b 2). The tag SRAMs stood back to back with no gap, and the deck marks their shared
+  edge (M2.b 1,288, NW.b1 258), which signoff counts as inside the kit's macros. The floorplan and
+  power-grid scripts now leave one row between the tag SRAMs and drop those vias (commit 523d4ee);
+  no routed database has been made with them yet.
 - Synthesis merges the nine unit reset stages into one register; recovery meets.
 - Mutants 4, 8 and 23 survive the mutation check (27 of 30 caught). Each shows in tb/unit/frontend_tb.sv
   but not at the block's ports (runs/mutants-6.rst).
