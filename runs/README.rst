@@ -1,10 +1,9 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too. signoff.csv
-holds the figures of route-4's whole signoff run, written by ``signoff run
---record``. Each has a
-short record beside this file. Timing is at the slow corner in func mode with
+Every run that decided something is listed here, failed ones too. Each has a
+short record beside this file. signoff.csv holds the figures of route-4's
+whole signoff run, written by ``signoff run --record``. Timing is at the slow corner in func mode with
 the long-life derates (1.09 late on cells) and the specification's
 uncertainty, with ideal clocks and placement parasitics up to the place
 stage, propagated clocks after the clock tree, and global-route parasitics
