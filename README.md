@@ -23,23 +23,24 @@ block, and doc/design_review.rst keeps the reviews of the plan.
 (flow of commit e1f6db3) the frozen design is placed, clocked, routed with no router marker and
 streamed to GDS, and a whole `signoff run signoff/ble_capture.toml` in func and shift at the slow,
 typical and fast corners ended SIGNOFF FAIL (23 checks passed; rtl, antenna, ir, drc, slack and
-electrical failed). Its failing items are listed in signoff/pending with their figures. LVS, routing, equivalence, crossings, the gate-level runs and the mutation check
-pass; antenna, electrical, slack, rtl and DRC fail. IR drop could not run in that run, because ten
-feed points lay off the straps; run again with the points fixed, it passes. Figures below name the run
-that made them; the runs and their commits are in runs/README.rst.
+electrical failed). Its failing items are listed in signoff/pending with their figures. LVS,
+routing, equivalence, crossings, the gate-level runs and the mutation check pass. IR drop could not
+run in that run, because ten feed points lay off the straps; run again with the points fixed, it
+passes. Figures below name the run that made them; the runs and their commits are in
+runs/README.rst.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns | signoff, func at slow with maximum RC: -1.211 ns WNS, 263 endpoints; placed -0.04 ns (target -0.36 ns); repaired global route -0.342 ns | route-4 |
 | Hold, slow and fast | uncertainty 0.05 ns | signoff func: -0.015 ns (slow), -0.016 ns (typical), -0.027 ns (fast), 2, 1 and 7 SRAM inputs; shift: -1.67 ns at slow on 78 crossing paths | route-4 |
-| Core skew, insertion delay | 0.6 ns, 3.0 ns | 0.344 ns and 2.802 ns at slow, 0.129 ns and 1.266 ns at fast, global-route database, placement parasitics | route-4 |
-| SRAM clock lead | about 0.5 ns ahead of the read registers | 0.46 to 0.57 ns at slow | route-4 |
+| Core skew, insertion delay | 0.6 ns, 3.0 ns | 0.377 ns and 2.983 ns at slow, 0.155 ns and 1.308 ns at fast, final database with the signoff run's extracted parasitics | route-4 |
+| SRAM clock lead | about 0.5 ns ahead of the read registers | 0.48 to 0.59 ns at slow, extracted | route-4 |
 | Sustained workload | 80 Msps accepted without loss | 80.000 Msps (bench_sustained_msps) | signoff bench on the frozen RTL |
 | Detection to link result | at most 12 core cycles | 12 cycles from the confirmed detection's lookup request to the merge | tb/unit/demod_tb.sv |
-| Size | about 32,000 cells planned, 64,000 ceiling | 62,856 cells (10 macros included), 1.067 mm2 of cells after synthesis | route-2 |
+| Size | about 32,000 cells planned, 64,000 ceiling | 62,847 cells (10 macros included) after synthesis; 1.543 mm2 of cells routed | route-4 |
 | Starting utilization | 52% | 51.9%; core 4,303.68 x 861.84 um, die 4,322.88 x 876.96 um (3.791 mm2) | route-2 |
 | Max transition and load | 0.35 ns clock, 0.75 ns data, Liberty's loads | 181 data pins over the slew limit at slow (worst 1.20 ns), 12 SRAM outputs over 64 fF | route-4 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no router marker, no open or short in the signoff routing check; clock nets on Metal4 and Metal5 | route-4 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no router marker, no open or short in the signoff routing check; non-leaf clock nets on Metal4 and Metal5 but for 175 pieces on Metal2 and Metal3 | route-4 |
 | Antenna ratio | the kit's rules | 18 nets over, up to 357 against 200 on double-width clock spines | route-4 |
 | DRC, LVS | no violation | LVS clean; DRC 30 markers (TM1.a 28, TM1.b 2) on via pads off the east TopMetal1 pieces, all six extra-rule decks clean; the deck also marks M2.b 1,288 and NW.b1 258 where the tag SRAMs touch, which signoff leaves to the macros | route-4 |
 | Static IR drop | 3% per rail | 0.150% (1.8 mV) on VDD, 0.101% (1.2 mV) on VSS at 134.8 mW, fed at 517 points a rail where the chip's TopMetal2 straps cross (signoff --only power,ir after the feed-point fix) | route-4 |
