@@ -220,3 +220,12 @@ for the global-route figures. Hold is at the fast corner.
      - 0
      - 0 router markers after the seventh iteration; DRC not run
      - route-4's clock-tree database, repair margins of 30% and 0.1 ns at global route
+   * - route-6
+     - 26d08a0 (frozen)
+     - final database; signoff parasitics, electrical, slack, antenna and routing only
+     - -1.098 (signoff, slow, maximum RC)
+     - -36.0 (signoff)
+     - met (func); -1.647 (shift, slow)
+     - 0
+     - 0 router markers after the eighth iteration; DRC not run
+     - tag SRAMs one row apart, row-strap vias fixed, route-5's margins; recovery -0.094 ns

@@ -62,7 +62,10 @@ Open:
   paths whose fanout buffers drive nets that detour round the tag island (a buf_2 into 358 fF).
   The same nets give most of the 181 slew misses (signoff/pending, runs/route-4.rst). With wider
   repair margins at global route (route-5, timing checks only) setup misses by 1.126 ns on 123
-  endpoints, 121 pins break the slew limit and hold in func is met.
+  endpoints, 121 pins break the slew limit and hold in func is met. route-6, the committed flow
+  with the new floorplan (timing, electrical, antenna and routing checks only), misses setup by
+  1.098 ns on 133 endpoints and has 76 slew misses, and two reset paths now miss: recovery by
+  0.094 ns on 71 learner registers and removal in shift at fast by 0.013 ns (runs/route-6.rst).
 - Hold misses by up to 0.027 ns at seven SRAM inputs in func, and by up to 1.67 ns on 78 paths into
   synchronizer first stages in shift, where one tester clock drives every domain.
 - 18 nets break the antenna rule after detailed routing. Repair after detailed routing broke 131
@@ -76,7 +79,7 @@ Open:
   (TM1.a 28, TM1.b 2). The tag SRAMs stood back to back with no gap, and the deck marks their shared
   edge (M2.b 1,288, NW.b1 258), which signoff counts as inside the kit's macros. The floorplan and
   power-grid scripts now leave one row between the tag SRAMs and drop those vias (commit 523d4ee);
-  no routed database has been made with them yet.
+  route-6 routed them with no router marker, but DRC has not run on it yet.
 - Synthesis merges the nine unit reset stages into one register; recovery meets.
 - Mutants 4, 8 and 23 survive the mutation check (27 of 30 caught). Each shows in tb/unit/frontend_tb.sv
   but not at the block's ports (runs/mutants-6.rst).
