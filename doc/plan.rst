@@ -1497,7 +1497,16 @@ twice the minimum width with its first buffer next to the pin. A root buffer
 chain carries it to the middle of the strip, where a one-dimensional H-tree
 on Metal5 splits it into 8 taps along the centre line. Metal4 spines run
 north and south from the taps, and the tree builder makes the leaf clusters
-below them. Trunk repeaters stand 400 to 500 um apart.
+below them. Trunk repeaters stand about 1,000 um apart.
+
+The repeater pitch is set by insertion delay, not by slew. At the slow
+corner a trunk buffer costs about 0.13 ns, while 1,000 um of double-width
+Metal5 adds only some 0.03 ns of wire delay and leaves the slew near 0.1 ns,
+far inside the 0.35 ns limit. With repeaters every 400 to 500 um, ten
+buffers stood between the pin and a tap, and the latest register came
+3.119 ns after the clock edge at the pin (route-8), over the 3.0 ns target.
+At 1,000 um the pin buffer, one root-chain repeater, the root, two branch
+levels and the tap make six.
 
 The tap and branch sites are derived by query from the placed macros and
 halos, and no clock buffer stands on a macro or its halo. With every macro

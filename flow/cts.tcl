@@ -254,10 +254,13 @@ for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
 }
 
 # Repeaters
-# A run is cut into whole pieces as close to 450 um as possible, the middle
-# of the 400 to 500 um band. A repeater that would stand on a keep-out
-# moves to its far edge.
-set repeater_pitch 450.0
+# A run is cut into whole pieces as close to 1,000 um as possible. At slow a
+# repeater costs about 0.13 ns, while 1,000 um of double-width Metal5 adds
+# about 0.03 ns of wire delay and keeps the slew near 0.1 ns. At 450 um ten
+# buffers stood between the pin and a tap, and the latest register was
+# 3.119 ns behind the pin (route-8). A repeater that would stand on a
+# keep-out moves to its far edge.
+set repeater_pitch 1000.0
 proc run_sites {from to {y {}}} {
     if {$y eq {}} {
         set y $::center_y
@@ -687,20 +690,51 @@ foreach entry [lsort -real -decreasing -index 1 $lateness] {
     }
 }
 
-for {set round 0} {$round < 3} {incr round} {
+# The target is the latest group once the gated feeds have moved, and it
+# stays fixed. Recomputed every round, it climbed with each pad that
+# overshot (route-8: the ring tree ended 0.17 ns after the rest), so a group
+# that overshoots now gives a pad back instead. New pads are legalized
+# before the next round reads them, since a chain stacked on one site reads
+# shorter than it is once its cells stand apart.
+proc unpad {name pin count} {
+    set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [$iterm getNet]
+        set pad {}
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match [pad_prefix $name]_* [[$driver getInst] getName]]} {
+                set pad [$driver getInst]
+            }
+        }
+        if {$pad eq {} || [llength [$net getITerms]] != 2} {
+            return $index
+        }
+        set upstream [[$pad findITerm A] getNet]
+        $iterm disconnect
+        set ::pad_names [lsearch -all -inline -not -exact $::pad_names [$pad getName]]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $net
+        $iterm connect $upstream
+    }
+    return $count
+}
+estimate_parasitics -placement
+set target [tcl::mathfunc::max {*}[dict values [dict map {name samples} $groups { latency $samples }]]]
+for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set step [pad_step]
-    set values [dict map {name samples} $groups { latency $samples }]
-    set target [tcl::mathfunc::max {*}[dict values $values]]
-    set added 0
-    dict for {name value} $values {
-        set count [expr {int(($target - $value) / $step + 0.4)}]
+    set changed 0
+    dict for {name value} [dict map {name samples} $groups { latency $samples }] {
+        set count [expr {round(($target - $value) / $step)}]
         if {$count > 0} {
             pad_input $name [dict get $group_input $name] $count
-            incr added $count
+            incr changed $count
+        } elseif {$count < 0} {
+            incr changed [unpad $name [dict get $group_input $name] [expr {-$count}]]
         }
     }
-    if {!$added} break
+    if {!$changed} break
+    legalize
 }
 
 for {set round 0} {$round < 3} {incr round} {
@@ -720,6 +754,7 @@ for {set round 0} {$round < 3} {incr round} {
         }
     }
     if {!$added} break
+    legalize
 }
 global_connect
 legalize
@@ -728,7 +763,7 @@ legalize
 estimate_parasitics -placement
 set balance_report {}
 set values [dict map {name samples} $groups { latency $samples }]
-lappend balance_report [format "trunk stage %.3f ns, pad %s %.3f ns, %d pads" $stage $pad_buffer [pad_step] [llength $pad_names]]
+lappend balance_report [format "trunk stage %.3f ns, pad %s %.3f ns, %d pads, target %.3f ns" $stage $pad_buffer [pad_step] [llength $pad_names] $target]
 dict for {feed count} $moved {
     lappend balance_report "$feed feeds [llength [dict get $feed_gates $feed]] gates from $count stages earlier"
 }
