@@ -22,6 +22,61 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
+# Diodes on the clock trunk
+# The antenna check before detailed routing counts every wire at the default
+# width. The double-width Metal4 spines of the trunk have twice that area,
+# passed that check and broke the ratio after detailed routing (6 tap nets
+# in route-6, up to 357 against 200 in route-4). Every input on a net under
+# the clock rule that spans more than 100 um therefore gets a diode beside
+# it before detailed routing. At the ratio of 200, a buffer input takes
+# about 100 um of double-width wire on one layer.
+# The diodes go in before the first global route and stay FIRM, because the
+# incremental reroute of their nets after repair left 8 trunk nets on Metal3
+# for up to 194 um in route-8, outside the clock layer range. Each diode is
+# placed on the side of the cell that holds the input pin, so the detailed
+# router can join the two within one routing cell.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode_master eq "NULL"} {
+    error "no diode cell sg13g2_antennanp"
+}
+set diode_span [expr {100 * [$block getDbUnitsPerMicron]}]
+set diode_width [$diode_master getWidth]
+set diodes {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $diode_span} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set diode [odb::dbInst_create $block $diode_master "clock_diode_[llength $diodes]"]
+        set cell [[$iterm getInst] getBBox]
+        set pin [$iterm getBBox]
+        if {[$pin xMin] + [$pin xMax] > [$cell xMin] + [$cell xMax]} {
+            set x [$cell xMax]
+        } else {
+            set x [expr {[$cell xMin] - $diode_width}]
+        }
+        $diode setLocation $x [$cell yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend diodes $diode
+    }
+}
+global_connect
+detailed_placement
+foreach diode $diodes {
+    $diode setPlacementStatus FIRM
+}
+puts "clock trunk diodes: [llength $diodes]"
+
 # The database is written even with overflow, so that the congestion map can
 # be read. The route stage refuses to start from it.
 proc routed_overflow {messages} {
@@ -74,50 +129,6 @@ report_checks -path_delay max -scenes slow -digits 3
 
 write_db $out/repaired.odb
 
-# Diodes on the clock trunk
-# The antenna check before detailed routing counts every wire at the default
-# width. The double-width Metal4 spines of the trunk have twice that area,
-# passed that check and broke the ratio after detailed routing (6 tap nets
-# in route-6, up to 357 against 200 in route-4). Every input on a net under
-# the clock rule that spans more than 100 um therefore gets a diode beside
-# it before detailed routing. At the ratio of 200, a buffer input takes
-# about 100 um of double-width wire on one layer.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-if {$diode_master eq "NULL"} {
-    error "no diode cell sg13g2_antennanp"
-}
-set diode_span [expr {100 * [$block getDbUnitsPerMicron]}]
-global_route -start_incremental
-set diodes 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= $diode_span} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set diode [odb::dbInst_create $block $diode_master "clock_diode_$diodes"]
-        lassign [[$iterm getInst] getLocation] x y
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-        incr diodes
-    }
-}
-global_connect
-detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/congestion_diodes.rpt
-set overflow [routed_overflow [utl::teeStringEnd]]
-puts "clock trunk diodes: $diodes"
-
 # Antennas
 # Each repair round reroutes its nets with the congestion iterations, which
 # took over half an hour a round here; two rounds. At a margin of 20%,
@@ -129,6 +140,42 @@ repair_antennas -iterations 2 -ratio_margin 50
 check_placement -verbose
 check_antennas -report_file $out/antenna.rpt
 
+# Clock guides below Metal4
+# Every Metal2 or Metal3 guide of a net under the clock rule must lie within
+# one global-routing cell of one of the net's pins, as the own clock-layer
+# check asks of the routed wire.
+set reach [$block getGCellTileSize]
+set stray_guides 0
+set stray_nets {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set windows {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ni {Metal2 Metal3}} continue
+        set box [$guide getBox]
+        set near 0
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            incr stray_guides
+            if {[$net getName] ni $stray_nets} {
+                lappend stray_nets [$net getName]
+            }
+        }
+    }
+}
+puts "clock guides on Metal2 and Metal3 away from pins: $stray_guides on [llength $stray_nets] nets [lrange $stray_nets 0 9]"
+
 write_db $out/ble_capture.odb
 
 # Reports
@@ -138,6 +185,8 @@ puts $stream "after global routing: $timing_before"
 puts $stream "after repair:         $timing_after"
 puts $stream "overflow $overflow_first after the first pass, $overflow after repair"
 puts $stream "overflow $overflow"
+puts $stream "clock trunk diodes: [llength $diodes]"
+puts $stream "clock guides on Metal2 and Metal3 away from pins: $stray_guides on [llength $stray_nets] nets"
 close $stream
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area >> $report
