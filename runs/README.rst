@@ -305,3 +305,12 @@ that change do not compare.
      - 0
      - 0 router markers; DRC clean, LVS clean
      - 63,035 cells synthesized, 1.60 mm2 routed; 41 slew pins, 2 SRAM loads, 17 antenna nets (runs/route-8.rst)
+   * - clock-layers-1
+     - bf9a8c8
+     - global routing from route-8's hold database; detailed routing started
+     - -0.236 (repaired)
+     - -1.7
+     - +0.076
+     - 0
+     - detailed routing not finished when recorded
+     - clock diodes before the first global route, no trunk guide on Metal2 or Metal3 away from pins (runs/clock-layers-1.rst)
