@@ -53,8 +53,9 @@ GRT-0273 does not appear in either log.
 Short pieces: the detailed router
 ---------------------------------
 
-The other 242 pieces (2,543 um, mostly 2 to 25 um) have no long guide
-under them. The detailed router made them:
+The other 242 pieces (2,543 um, median 9.3 um, 222 of them between 2 and
+25 um) do not lie inside such a guide, although 10 of them are on the 8
+nets above. The detailed router made them:
 
 .. list-table::
    :header-rows: 1
