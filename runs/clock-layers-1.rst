@@ -151,8 +151,10 @@ What was not run
 ----------------
 
 The detailed route on the new global route was started with 4 threads and
-had not finished when this record was written, so its pieces, markers and
-run time are missing here. The final stage, sign-off and the other own
+had not finished when this record was written, so its pieces, final markers
+and run time are missing here. Its first two iterations ended with 32,337
+and 7,499 markers in 27 and 22 minutes (route-8 at 8 threads: 32,091 and
+7,404 in 17 and 14 minutes). The final stage, sign-off and the other own
 checks were not run on it. The short pieces of the detailed router remain
 open. The diode placement can shorten the diode links, but nothing in this
 fix keeps the router's repair passes on Metal4 and Metal5.
