@@ -137,9 +137,12 @@ if {$free < 0} {
 
 # Stretches at one density
 # The west units and the front units (pfb_filter, dft40, demod) are sized at
-# one density over the core from its west edge to the middle of the tag
+# one density over the core from its west edge to three quarters of the tag
 # column, so that demod runs from its channel-state macros into the tag
-# column and the east half of that column is left to the lookup. The west
+# column and the east quarter of that column is left to the lookup. At half
+# the tag column the front came to 0.765 and placed with 393 squares of
+# 20 um over 90% cell density, while the matcher and learner filled less
+# than half of their stretch. The west
 # band takes the west units at that density, and the gap between the
 # delay-line and channel-state columns the rest of the full-height width.
 # The capacity of that stretch does not depend on how the width is split
@@ -152,10 +155,11 @@ set back_units {u_recb u_rst_recb}
 set band_dl [lindex $band_height 0]
 set band_cs [lindex $band_height 1]
 set band_tag [lindex $band_height 2]
+set tag_share 0.75
 set capacity [expr {$free * $core_height \
     + $halo_side * $band_dl + [lindex $column_width 0] * $band_dl + 2 * $halo_side * min($band_dl, $band_cs) \
     + [lindex $column_width 1] * $band_cs + 2 * $halo_side * min($band_cs, $band_tag) \
-    + [lindex $column_width 2] / 2 * $band_tag}]
+    + [lindex $column_width 2] * $tag_share * $band_tag}]
 set density [expr {([area_of $west_units] + [area_of $front_units]) / $capacity}]
 set west_width [snap [expr {[area_of $west_units] / $density / $core_height}] $site_width]
 set front_gap [expr {$free - $west_width}]
@@ -216,14 +220,14 @@ foreach first $placed {
 
 # Unit guides
 # Each stretch of the band gets a guide for its units: the west band, the
-# front from the delay-line column to the middle of the tag column, the
+# front from the delay-line column into the tag column, the
 # middle to the end of the link-record column and the back to the east edge.
 # A guide spans the full core height, since the placer counts its bounding
 # box anyway (flow/global.tcl fills the macro rows of that box during global
 # placement). The units of a guide are kept in its "units" property, and the
 # global placement stage assigns their cells.
 set x_front [lindex $column_x 0]
-set x_middle [expr {[lindex $column_x 2] + [lindex $column_width 2] / 2}]
+set x_middle [expr {[lindex $column_x 2] + [lindex $column_width 2] * $tag_share}]
 set x_middle [snap $x_middle $site_width]
 set x_back [expr {[lindex $column_x 3] + [lindex $column_width 3] + $halo_side}]
 set x_back [snap $x_back $site_width]
