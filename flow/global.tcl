@@ -193,6 +193,58 @@ foreach group [dict values $groups] {
     odb::dbGroup_destroy $group
 }
 
+# Shared tie cells
+# Flops without a reset are the reset scan flop with RESET_B tied high, and
+# the floorplan's tie repair gives every tied pin a tie cell of its own:
+# 10,948 of them, 7% of the cell area, packed between the flops they serve.
+# After global placement the ties of one 20 um square share a cell, up to
+# the library's fanout limit of 8, and legalization closes the gaps.
+set tie_square [expr {20 * [$block getDbUnitsPerMicron]}]
+set tie_loads 8
+set ties_by_square [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+    lassign [$inst getLocation] x y
+    dict lappend ties_by_square [list $master [expr {$x / $tie_square}] [expr {$y / $tie_square}]] $inst
+}
+set ties_before 0
+set ties_removed 0
+dict for {square ties} $ties_by_square {
+    incr ties_before [llength $ties]
+    set keeper ""
+    set count 0
+    foreach inst $ties {
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq "" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend loads $iterm
+            }
+        }
+        if {$keeper eq "" || $count + [llength $loads] > $tie_loads} {
+            set keeper $output
+            set count [llength $loads]
+            continue
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $keeper
+        }
+        incr count [llength $loads]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr ties_removed
+    }
+}
+puts "tie cells: $ties_before, [expr {$ties_before - $ties_removed}] after sharing"
+
 # Scan chains, stitched by location
 source flow/scan_stitch.tcl
 
