@@ -1410,15 +1410,17 @@ pfb_filter, dft40 and demod hold about 64% of the cells (1.03 of 1.60 mm2
 as the floorplan counts them, with one site of padding on each side), but
 the delay-line and channel-state columns have the lowest band, 508 um
 between halos. The floorplan therefore sizes the west and front stretches
-at one density over the core from its west edge to the middle of the tag
+at one density over the core from its west edge to three quarters of the tag
 column, so that demod runs from its channel-state macros into the tag column
-and the east half of that column is left to the lookup. That capacity does
+and the east quarter of that column is left to the lookup. That capacity does
 not depend on how the full-height width is split, so the west band takes
 the west units at that density and the gap between the delay-line and
 channel-state columns takes the rest. The matcher, learner and record
-builder have room to spare in the tag, record and packet-buffer columns.
-For the frozen netlist this gives a density of 0.763 and the stretches
-below, in um from the die origin.
+builder have room to spare in the record and packet-buffer columns, so we
+give the front the larger share of the tag column. With half of it the front
+came to 0.765 and placed with 393 squares of 20 um over 90% cell density
+(runs/density-1.rst). For the frozen netlist three quarters give a density
+of 0.699 and the stretches below, in um from the die origin.
 
 .. list-table::
    :header-rows: 1
@@ -1428,16 +1430,16 @@ below, in um from the die origin.
      - North row
      - Centre band
      - South row
-   * - 9.6 to 260.6
+   * - 9.6 to 279.8
      -
      - smp_capture, sample FIFO, ring_node, regfile, init_seq and the reset
        synchronizers, full height
      -
-   * - 270.8 to 973.6
+   * - 290.0 to 992.8
      - u_dl0
      - pfb_filter, then dft40
      - u_dl1
-   * - 983.6 to 1,147.4
+   * - 1,002.8 to 1,147.4
      -
      - dft40, full height
      -
@@ -1447,8 +1449,8 @@ below, in um from the die origin.
      - u_cs1
    * - 1,880.6 to 2,665.1
      - u_tag0
-     - demod in the west half, four-way compare and lookup pipeline in the
-       east half
+     - demod in the west three quarters, four-way compare and lookup
+       pipeline in the east quarter
      - u_tag1
    * - 2,685.1 to 3,469.5
      - u_lrec0
@@ -1464,22 +1466,36 @@ below, in um from the die origin.
      -
 
 Each stretch gets a placement region over the full core height, as a guide
-and not a fence: west (9.6 to 270.7 um), front for pfb_filter, dft40 and
-demod (to 2,272.3 um, the middle of the tag column), middle for the matcher
-and the learner (to 3,479.0 um) and back for the record builder. A
+and not a fence: west (9.6 to 289.9 um), front for pfb_filter, dft40 and
+demod (to 2,468.6 um, three quarters into the tag column), middle for the
+matcher and the learner (to 3,479.0 um) and back for the record builder. A
 top-level cell joins the guide of the unit that it connects to, and each
 unit's reset stage joins its unit. A register fed straight from a macro
 output joins the guide over that macro pin, whatever its unit, so that read
 data is registered at the pins. This matters in the tag column, whose west
-half lies in the front guide. The global placer takes the bounding box of a
-guide as its area, so during global placement fixed fill cells stand in for
-every stretch of that box without rows (macros and halos), and are removed
-afterwards. It works on a 128 x 128 grid of density bins in routability
-mode, at a target density of 0.62 that routability may raise to 0.72 at
-most (runs/route-1.rst, runs/route-3.rst). The rows are cut under each macro
-and its halos. The script finds the macros and ports by query, and a check
-holds the placed database to these rules (outline, pin sides, orientations,
-halos, an unbroken centre band, utilization, clock pins and routing layers).
+three quarters lie in the front guide. The global placer takes the bounding
+box of a guide as its area, so during global placement fixed fill cells
+stand in for every stretch of that box without rows (macros and halos), and
+are removed afterwards. It works on a 128 x 128 grid of density bins in
+routability mode, at a target density of 0.62 that routability may raise to
+0.72 at most (runs/route-1.rst, runs/route-3.rst). The west and front guides
+are fuller than that with the padding of one site on either side, so the
+placer raises their target to the lowest that they can meet, 0.76 in
+runs/density-1.rst (0.83 at half the tag column). The rows are cut under
+each macro and its halos. The script finds the macros and ports by query,
+and a check holds the placed database to these rules (outline, pin sides,
+orientations, halos, an unbroken centre band, utilization, clock pins and
+routing layers).
+
+Flip-flops without a reset are the reset scan flop with RESET_B tied high,
+and the tie repair gives each tied pin its own tie cell, about 11,000 in
+all. After global placement the tie cells of one 20 um square share one
+cell, up to the library's fanout limit of 8 loads, which leaves about 4,200.
+Before this they took 7% of the cell area in the front stretch, packed
+between the flops. Legalization, after global placement and again after
+repair, keeps the placer's padding of one site on either side, since without
+it the cells were set edge to edge wherever a density bin ended over its
+target.
 
 The 58 west pins and 35 east pins are spread at a 4.2 um pitch around the
 centre line. core_clk sits on the centre line of the west edge, with the ring
