@@ -1492,10 +1492,7 @@ and the tie repair gives each tied pin its own tie cell, about 11,000 in
 all. After global placement the tie cells of one 20 um square share one
 cell, up to the library's fanout limit of 8 loads, which leaves about 4,200.
 Before this they took 7% of the cell area in the front stretch, packed
-between the flops. Legalization, after global placement and again after
-repair, keeps the placer's padding of one site on either side, since without
-it the cells were set edge to edge wherever a density bin ended over its
-target.
+between the flops.
 
 The 58 west pins and 35 east pins are spread at a 4.2 um pitch around the
 centre line. core_clk sits on the centre line of the west edge, with the ring

@@ -245,11 +245,6 @@ dict for {square ties} $ties_by_square {
 }
 puts "tie cells: $ties_before, [expr {$ties_before - $ties_removed}] after sharing"
 
-# Legalization keeps the placer's padding of one site on either side, which
-# the floorplan counted. Without it cells were packed edge to edge wherever
-# a density bin had overflowed, up to 100% in 20 um squares.
-set_placement_padding -global -left 1 -right 1
-
 # Scan chains, stitched by location
 source flow/scan_stitch.tcl
 

@@ -17,9 +17,6 @@ set_dont_use {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 # Every port gets a buffer of its own next to the pin, so that the port
 # nets stay short.
 buffer_ports -inputs -outputs
-# Repair buffers are legalized with the padding of global placement, so
-# that they are not packed into full rows.
-set_placement_padding -global -left 1 -right 1
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
@@ -34,7 +31,6 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
-set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 # Supplies of every placed cell
