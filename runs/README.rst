@@ -305,3 +305,12 @@ that change do not compare.
      - 0
      - 0 router markers; DRC clean, LVS clean
      - 63,035 cells synthesized, 1.60 mm2 routed; 41 slew pins, 2 SRAM loads, 17 antenna nets (runs/route-8.rst)
+   * - density-1
+     - bf9a8c8
+     - global routing
+     - -0.288
+     - -4.4
+     - +0.086
+     - 0
+     - not routed
+     - front guide to three quarters of the tag column, shared tie cells; 107 placed squares over 90% (runs/density-1.rst)
