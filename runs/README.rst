@@ -314,3 +314,12 @@ that change do not compare.
      - 0
      - detailed routing not finished when recorded
      - clock diodes before the first global route, no trunk guide on Metal2 or Metal3 away from pins (runs/clock-layers-1.rst)
+   * - density-1
+     - bf9a8c8
+     - global routing
+     - -0.288
+     - -4.4
+     - +0.086
+     - 0
+     - not routed
+     - front guide to three quarters of the tag column, shared tie cells; 107 placed squares over 90% (runs/density-1.rst)
