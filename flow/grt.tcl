@@ -112,10 +112,16 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 # corner's maximum RC, route-4 had 181 pins over the slew limit (up to
 # 1.20 ns) and 12 SRAM outputs over their load, where this stage had seen
 # none at margins of 10%, and seven SRAM inputs short of hold by up to
-# 0.027 ns at a hold margin of 0.05 ns.
+# 0.027 ns at a hold margin of 0.05 ns. At margins of 30%, route-8 still
+# had 41 slew pins up to 0.870 ns and two SRAM outputs at 71.6 and 65.1 fF.
+# Single paths also came out slower than estimated here: on route-8's
+# placement with the new trunk, the sample FIFO's read path into pfb_filter
+# went from better than -0.232 ns to -0.448 ns once extracted. So slew and
+# load are repaired to margins of 45%, and setup to 0.2 ns on every
+# endpoint, not only the worst.
 global_route -start_incremental
-repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 100
+repair_design -slew_margin 45 -cap_margin 45
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 utl::teeStringBegin
