@@ -19,7 +19,7 @@ PNR_SETUP := $(SETUP) build/setup/layer_rc.tcl
 SDC := constraints/ble_capture_func.sdc constraints/ble_capture_shift.sdc
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all setup synth floorplan pdn global place cts hold grt route final views handoff power-sources check test scan-sim signoff clean FORCE
+.PHONY: all setup synth floorplan pdn global place cts hold grt route eco final views handoff power-sources check test scan-sim signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -129,10 +129,19 @@ build/route/inputs.sha256: build/grt/ble_capture.odb flow/setup.tcl flow/route.t
 build/route/ble_capture.odb: build/route/inputs.sha256
 	$(OPENROAD_RUN) -log build/route/openroad.log flow/route.tcl
 
+# ECO on the routed database
+eco: build/eco/ble_capture.odb
+
+build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/eco.tcl flow/scale_spef.py $(SDC) $(PNR_SETUP) FORCE
+	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(ROUTE_END_ITER))
+
+build/eco/ble_capture.odb: build/eco/inputs.sha256
+	$(OPENROAD_RUN) -log build/eco/openroad.log flow/eco.tcl
+
 # Final database, GDS and checks of the routed design
 final: build/final/ble_capture.gds
 
-build/final/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/final.tcl flow/scale_spef.py flow/stream_gds.py $(SDC) $(PNR_SETUP) FORCE
+build/final/inputs.sha256: build/eco/ble_capture.odb flow/setup.tcl flow/final.tcl flow/scale_spef.py flow/stream_gds.py $(SDC) $(PNR_SETUP) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 build/final/ble_capture.gds: build/final/inputs.sha256
@@ -260,6 +269,6 @@ signoff: final views signoff/power_sources.toml
 	@test "$$(cat build/signoff/run.status)" = 0 && test "$$(cat build/own/status)" = 0
 
 clean:
-	rm -rf build/setup build/synth build/floorplan build/pdn build/global build/place build/cts build/hold build/grt build/route build/final
+	rm -rf build/setup build/synth build/floorplan build/pdn build/global build/place build/cts build/hold build/grt build/route build/eco build/final
 
 FORCE:

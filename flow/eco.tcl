@@ -1,0 +1,341 @@
+# ECO on the routed database of ble_capture: slew, SRAM loads and antennas
+
+source flow/setup.tcl
+set out build/eco
+file mkdir $out
+set started [clock seconds]
+
+read_db build/route/ble_capture.odb
+set_dont_use $kit(dont_use)
+set ::clock_tree_built 1
+# The functional constraints with scan_en and test_mode held low, as the
+# final stage and sign-off read them.
+read_sdc constraints/ble_capture_func.sdc
+set_layers
+set block [ord::get_db_block]
+
+# Net names
+# The clock-tree stage names some nets after the buffers that drive them,
+# and a SPEF node of such a net reads back as an instance pin, which leaves
+# the net without parasitics. They are renamed before the first extraction.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new "${name}_net"
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        append new _
+    }
+    $net rename $new
+    incr renamed
+}
+puts "nets renamed: $renamed"
+
+# Parasitics as sign-off extracts them
+proc extract_corners {name} {
+    global kit out
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit(platform)/IHP_rcx_patterns.rules
+    write_spef $out/$name.spef
+    foreach corner {slow fast} {
+        exec python3 flow/scale_spef.py --corner $corner $out/$name.spef $out/${name}_$corner.spef
+        read_spef -corner $corner $out/${name}_$corner.spef
+    }
+}
+
+proc timing_summary {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene slow max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene fast min]]
+    return [format "setup WNS %.3f ns, TNS %.1f ns (slow), hold WNS %.3f ns (fast)" $setup $tns $hold]
+}
+
+proc electrical_summary {} {
+    return "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+set report $out/eco.rpt
+set stream [open $report w]
+proc note {line} {
+    global stream
+    puts $line
+    puts $stream $line
+    flush $stream
+}
+
+extract_corners before
+note "before: [timing_summary]"
+note "before: [electrical_summary]"
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.rpt
+set antenna_nets [check_antennas -report_file $out/antenna_before.rpt]
+note "before: antenna nets $antenna_nets"
+
+# Clock wires
+# Every clock net is fingerprinted from its wire encoding, so that a reroute
+# of the double-width trunk shows in the report. A post-route antenna repair
+# once wrote 154 of its segments back as single points.
+proc wire_print {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return none
+    }
+    set data {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        lappend data [$wire getData $i] [$wire getOpcode $i]
+    }
+    return [zlib crc32 $data]
+}
+set clock_nets [sta::find_all_clk_nets]
+set clock_prints [dict create]
+foreach net $clock_nets {
+    dict set clock_prints [$net getName] [wire_print $net]
+}
+set rule [$block findNonDefaultRule clock_double]
+set ruled_before 0
+foreach net $clock_nets {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr ruled_before
+    }
+}
+note "clock nets [llength $clock_nets], [expr {$ruled_before}] under the clock rule"
+
+# Pins of the antenna report
+# A pin is listed when any layer of its section is marked VIOLATED.
+proc antenna_pins {file} {
+    set pins {}
+    set pin {}
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^Net:} $line]} {
+            set pin {}
+        } elseif {$pin ne {} && [string match *VIOLATED* $line]} {
+            lappend pins $pin
+            set pin {}
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+# One diode beside each failing gate
+# The kit's diode has 2.0 um2 of diffusion, which lifts the cumulative
+# ratio from 200 to over 3,000.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+proc add_diodes {pins} {
+    global block diode_master diode_count
+    foreach pin $pins {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set term_name [string range $pin [expr {[string last / $pin] + 1}] end]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "antenna report names an unknown instance $inst_name"
+        }
+        set net [[$inst findITerm $term_name] getNet]
+        set diode [odb::dbInst_create $block $diode_master "eco_diode_$diode_count"]
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diode_count
+    }
+}
+
+# Cells and nets before an edit
+proc take_snapshot {} {
+    global block cells pin_counts
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    }
+    set pin_counts [dict create]
+    foreach net [$block getNets] {
+        dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    }
+}
+
+# Legalize the edit and reroute what it touched
+# Unchanged cells are locked around detailed_placement, so that only new
+# and resized cells move, and get their own status back after it. A net is
+# rerouted when it is new, has gained or lost a pin, or reaches a cell
+# that moved or changed master.
+proc legalize_and_reroute {round} {
+    global block cells pin_counts out clock_prints
+
+    set movable {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            lappend movable $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus [lindex [dict get $cells $name] 1]
+        }
+    }
+    check_placement -verbose
+
+    set touched [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != $count} {
+            dict set touched $name $net
+        }
+    }
+    foreach inst $movable {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    set clock_touched {}
+    dict for {name net} $touched {
+        if {[dict exists $clock_prints $name]} {
+            lappend clock_touched $name
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    note "round $round: [llength $movable] cells placed, [dict size $touched] nets rerouted, [llength $clock_touched] of them clock nets [lrange $clock_touched 0 9]"
+
+    utl::teeStringBegin
+    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/congestion_$round.rpt
+    set messages [utl::teeStringEnd]
+    set overflow 0
+    foreach line [split $messages \n] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
+    }
+    note "round $round: global route overflow $overflow"
+
+    set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
+    set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+    detailed_route \
+        -output_drc $out/drc_$round.rpt \
+        -droute_end_iter $end_iter \
+        -verbose 1
+    set markers 0
+    if {[file exists $out/drc_$round.rpt]} {
+        set markers [llength [regexp -all -inline {violation type} [exec cat $out/drc_$round.rpt]]]
+    }
+    note "round $round: detailed routing markers $markers"
+    if {$markers > 0} {
+        error "detailed routing left $markers markers in round $round (see $out/drc_$round.rpt)"
+    }
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+}
+
+# Routing resources as the global-route stage set them
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+
+# Repair
+# Registers, latches and clock gates keep their masters, so that no clock
+# pin moves and no clock net is rerouted. They are barred as masters rather
+# than set dont_touch, which would stop buffering in front of their inputs
+# (RSZ-3006). The SRAM outputs get a buffer at the pin from the capacitance
+# margin. The margins cover the difference between the placement estimate
+# of a new net and its extracted route.
+remove_fillers
+take_snapshot
+global_route -start_incremental
+set_dont_use [get_lib_cells {*/sg13g2_*df* */sg13g2_dlh* */sg13g2_dll*}]
+repair_design -slew_margin 15 -cap_margin 15
+note "repair: [timing_summary]"
+note "repair: [electrical_summary]"
+
+# Timing after the repair
+# The read paths of the SRAMs have little setup slack, so a buffer at an
+# SRAM output can cost setup there.
+if {[sta::worst_slack_scene slow max] < 0} {
+    repair_timing -setup -setup_margin 0.0 -max_passes 50
+    note "setup repair: [timing_summary]"
+}
+if {[sta::worst_slack_scene fast min] < 0} {
+    repair_timing -hold -hold_margin 0.03
+    note "hold repair: [timing_summary]"
+}
+
+# Diodes on the gates that route-level check found over the ratio
+set pins [antenna_pins $out/antenna_before.rpt]
+add_diodes $pins
+note "round 1: [llength $pins] antenna diodes"
+legalize_and_reroute 1
+
+# Antenna rounds
+# Rerouted nets can break the ratio again, so each round is judged by
+# check_antennas on the routed wires and at most three are run.
+for {set round 2} {$round <= 3} {incr round} {
+    set antenna_nets [check_antennas -report_file $out/antenna_$round.rpt]
+    note "round [expr {$round - 1}]: antenna nets $antenna_nets"
+    if {$antenna_nets == 0} break
+    set pins [antenna_pins $out/antenna_$round.rpt]
+    take_snapshot
+    global_route -start_incremental
+    add_diodes $pins
+    note "round $round: [llength $pins] antenna diodes"
+    legalize_and_reroute $round
+}
+
+# Fill cells
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Routed and unchanged clock nets
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$count > 1 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+set changed {}
+set ruled_after 0
+foreach net $clock_nets {
+    if {[wire_print $net] ne [dict get $clock_prints [$net getName]]} {
+        lappend changed [$net getName]
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr ruled_after
+    }
+}
+note "after: [llength $unrouted] unrouted nets [lrange $unrouted 0 9]"
+note "after: [llength $changed] of [llength $clock_nets] clock nets with other wires [lrange $changed 0 9]"
+note "after: $ruled_after clock nets under the clock rule (before $ruled_before)"
+note "after: $diode_count antenna diodes"
+
+# Sign-off's view of the result
+extract_corners after
+note "after: [timing_summary]"
+note "after: [electrical_summary]"
+set antenna_nets [check_antennas -report_file $out/antenna_after.rpt]
+note "after: antenna nets $antenna_nets"
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_after.rpt
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 > $out/timing_after.rpt
+report_checks -path_delay min -scenes fast -digits 3 >> $out/timing_after.rpt
+note "runtime [expr {[clock seconds] - $started}] s"
+close $stream
+
+if {[llength $unrouted] > 0} {
+    write_db $out/rejected.odb
+    error "[llength $unrouted] nets have no wire"
+}
+write_db $out/ble_capture.odb
