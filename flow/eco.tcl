@@ -212,6 +212,35 @@ proc legalize_and_reroute {round} {
     }
     note "round $round: [llength $movable] cells placed, [dict size $touched] nets rerouted, [llength $clock_touched] of them clock nets [lrange $clock_touched 0 9]"
 
+    # Wires that detailed routing misreads
+    # Reading back its own routes, the router takes a turn into a point with
+    # a wire extension for one diagonal segment and stops (DRT-1010, 70 nets
+    # at SRAM pins in the first try). Every such wire off the clock rule is
+    # destroyed and routed again from its guides. Wires under the clock rule
+    # stay, and the router read them without complaint.
+    set misread 0
+    set misread_clock {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getNonDefaultRule] ne "NULL" || [$net isSpecial]} continue
+        $decoder begin $wire
+        set extended 0
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                set extended 1
+                break
+            }
+        }
+        if {!$extended} continue
+        if {[dict exists $clock_prints [$net getName]]} {
+            lappend misread_clock [$net getName]
+        }
+        odb::dbWire_destroy $wire
+        incr misread
+    }
+    note "round $round: $misread wires with extended points rerouted, [llength $misread_clock] of them clock nets [lrange $misread_clock 0 9]"
+
     utl::teeStringBegin
     global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/congestion_$round.rpt
     set messages [utl::teeStringEnd]
@@ -245,18 +274,50 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
-# Repair
-# Registers, latches and clock gates keep their masters, so that no clock
-# pin moves and no clock net is rerouted. They are barred as masters rather
-# than set dont_touch, which would stop buffering in front of their inputs
-# (RSZ-3006). The SRAM outputs get a buffer at the pin from the capacitance
-# margin. The margins cover the difference between the placement estimate
-# of a new net and its extracted route.
+# Buffers at the drivers of the failing nets
+# The failing nets are small cells (and two SRAM outputs) driving 150 to
+# 500 um of routed wire. Each driver gets a strong buffer beside its pin,
+# which then drives the wire, so that the driver sees only a stub. The
+# pins are picked on the extracted parasitics at a 10% margin, with the
+# limits tightened for the selection only. repair_design was tried first,
+# but it judges the nets it splits on their old extracted wire and left 18
+# of the 41 pins over the limit in its own estimate.
 remove_fillers
 take_snapshot
 global_route -start_incremental
-set_dont_use [get_lib_cells {*/sg13g2_*df* */sg13g2_dlh* */sg13g2_dll*}]
-repair_design -slew_margin 15 -cap_margin 15
+
+set_max_transition 0.675 [current_design]
+set_max_transition -data_path 0.675 [all_clocks]
+set macro_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
+set_max_capacitance 0.0576 $macro_outputs
+report_check_types -max_slew -max_capacitance -violators > $out/electrical_margin.rpt
+set_max_transition 0.75 [current_design]
+set_max_transition -data_path 0.75 [all_clocks]
+set_max_capacitance 0.064 $macro_outputs
+
+set drivers {}
+foreach line [split [exec cat $out/electrical_margin.rpt] \n] {
+    if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        lappend drivers [get_full_name $driver]
+    }
+}
+set drivers [lsort -unique $drivers]
+set buffer_count 0
+foreach name $drivers {
+    set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set microns [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 \
+        -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
+        -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+        -buffer_name eco_buffer_$buffer_count \
+        -net_name eco_net_$buffer_count
+    incr buffer_count
+}
+note "repair: $buffer_count buffers at the drivers [lrange $drivers 0 9]"
 note "repair: [timing_summary]"
 note "repair: [electrical_summary]"
 
