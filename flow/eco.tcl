@@ -1,4 +1,5 @@
 # ECO on the routed database of ble_capture: slew, SRAM loads and antennas
+# (the edit session; flow/eco_route.tcl routes the result)
 
 source flow/setup.tcl
 set out build/eco
@@ -97,7 +98,12 @@ foreach net $clock_nets {
         incr ruled_before
     }
 }
-note "clock nets [llength $clock_nets], [expr {$ruled_before}] under the clock rule"
+note "clock nets [llength $clock_nets], $ruled_before under the clock rule"
+set stream_prints [open $out/clock_wires.txt w]
+dict for {name print} $clock_prints {
+    puts $stream_prints [list $name $print]
+}
+close $stream_prints
 
 # Pins of the antenna report
 # A pin is listed when any layer of its section is marked VIOLATED.
@@ -159,13 +165,13 @@ proc take_snapshot {} {
     }
 }
 
-# Legalize the edit and reroute what it touched
+# Legalize the edit
 # Unchanged cells are locked around detailed_placement, so that only new
-# and resized cells move, and get their own status back after it. A net is
-# rerouted when it is new, has gained or lost a pin, or reaches a cell
-# that moved or changed master.
-proc legalize_and_reroute {round} {
-    global block cells pin_counts out clock_prints
+# cells move, and get their own status back after it. A net is rerouted
+# when it is new, has gained or lost a pin, or reaches a cell that moved or
+# changed master.
+proc legalize_and_release {} {
+    global block cells pin_counts clock_prints
 
     set movable {}
     foreach inst [$block getInsts] {
@@ -210,63 +216,7 @@ proc legalize_and_reroute {round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    note "round $round: [llength $movable] cells placed, [dict size $touched] nets rerouted, [llength $clock_touched] of them clock nets [lrange $clock_touched 0 9]"
-
-    # Wires that detailed routing misreads
-    # Reading back its own routes, the router takes a turn into a point with
-    # a wire extension for one diagonal segment and stops (DRT-1010, 70 nets
-    # at SRAM pins in the first try). Every such wire off the clock rule is
-    # destroyed and routed again from its guides. Wires under the clock rule
-    # stay, and the router read them without complaint.
-    set misread 0
-    set misread_clock {}
-    set decoder [odb::dbWireDecoder]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net getNonDefaultRule] ne "NULL" || [$net isSpecial]} continue
-        $decoder begin $wire
-        set extended 0
-        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-                set extended 1
-                break
-            }
-        }
-        if {!$extended} continue
-        if {[dict exists $clock_prints [$net getName]]} {
-            lappend misread_clock [$net getName]
-        }
-        odb::dbWire_destroy $wire
-        incr misread
-    }
-    note "round $round: $misread wires with extended points rerouted, [llength $misread_clock] of them clock nets [lrange $misread_clock 0 9]"
-
-    utl::teeStringBegin
-    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/congestion_$round.rpt
-    set messages [utl::teeStringEnd]
-    set overflow 0
-    foreach line [split $messages \n] {
-        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
-            set overflow $total
-        }
-    }
-    note "round $round: global route overflow $overflow"
-
-    set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
-    set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
-    detailed_route \
-        -output_drc $out/drc_$round.rpt \
-        -droute_end_iter $end_iter \
-        -verbose 1
-    set markers 0
-    if {[file exists $out/drc_$round.rpt]} {
-        set markers [llength [regexp -all -inline {violation type} [exec cat $out/drc_$round.rpt]]]
-    }
-    note "round $round: detailed routing markers $markers"
-    if {$markers > 0} {
-        error "detailed routing left $markers markers in round $round (see $out/drc_$round.rpt)"
-    }
-    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    note "edit: [llength $movable] cells placed, [dict size $touched] nets to route, [llength $clock_touched] of them clock nets [lrange $clock_touched 0 9]"
 }
 
 # Routing resources as the global-route stage set them
@@ -333,70 +283,33 @@ if {[sta::worst_slack_scene fast min] < 0} {
     note "hold repair: [timing_summary]"
 }
 
-# Diodes on the gates that route-level check found over the ratio
+# Diodes on the gates over the ratio
 set pins [antenna_pins $out/antenna_before.rpt]
 add_diodes $pins
-note "round 1: [llength $pins] antenna diodes"
-legalize_and_reroute 1
+note "edit: [llength $pins] antenna diodes"
 
-# Antenna rounds
-# Rerouted nets can break the ratio again, so each round is judged by
-# check_antennas on the routed wires and at most three are run.
-for {set round 2} {$round <= 3} {incr round} {
-    set antenna_nets [check_antennas -report_file $out/antenna_$round.rpt]
-    note "round [expr {$round - 1}]: antenna nets $antenna_nets"
-    if {$antenna_nets == 0} break
-    set pins [antenna_pins $out/antenna_$round.rpt]
-    take_snapshot
-    global_route -start_incremental
-    add_diodes $pins
-    note "round $round: [llength $pins] antenna diodes"
-    legalize_and_reroute $round
-}
+legalize_and_release
 
 # Fill cells
+# Placed before detailed routing, as in the route stage.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# Routed and unchanged clock nets
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$count > 1 && [$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
+set messages [utl::teeStringEnd]
+set overflow {}
+foreach line [split $messages \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+        set overflow $total
     }
 }
-set changed {}
-set ruled_after 0
-foreach net $clock_nets {
-    if {[wire_print $net] ne [dict get $clock_prints [$net getName]]} {
-        lappend changed [$net getName]
-    }
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        incr ruled_after
-    }
+note "edit: global route overflow $overflow"
+if {$overflow eq {} || $overflow > 0} {
+    error "the incremental global route left overflow, or gave no figure"
 }
-note "after: [llength $unrouted] unrouted nets [lrange $unrouted 0 9]"
-note "after: [llength $changed] of [llength $clock_nets] clock nets with other wires [lrange $changed 0 9]"
-note "after: $ruled_after clock nets under the clock rule (before $ruled_before)"
-note "after: $diode_count antenna diodes"
 
-# Sign-off's view of the result
-extract_corners after
-note "after: [timing_summary]"
-note "after: [electrical_summary]"
-set antenna_nets [check_antennas -report_file $out/antenna_after.rpt]
-note "after: antenna nets $antenna_nets"
-report_check_types -max_slew -max_capacitance -violators > $out/electrical_after.rpt
-report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 > $out/timing_after.rpt
-report_checks -path_delay min -scenes fast -digits 3 >> $out/timing_after.rpt
-note "runtime [expr {[clock seconds] - $started}] s"
+note "edit: [expr {[clock seconds] - $started}] s"
 close $stream
-
-if {[llength $unrouted] > 0} {
-    write_db $out/rejected.odb
-    error "[llength $unrouted] nets have no wire"
-}
-write_db $out/ble_capture.odb
+write_db $out/edited.odb
