@@ -132,10 +132,11 @@ build/route/ble_capture.odb: build/route/inputs.sha256
 # ECO on the routed database
 eco: build/eco/ble_capture.odb
 
-build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/eco.tcl flow/eco_route.tcl flow/scale_spef.py $(SDC) $(PNR_SETUP) FORCE
+build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/eco_names.tcl flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/scale_spef.py $(SDC) $(PNR_SETUP) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(ROUTE_END_ITER))
 
 build/eco/ble_capture.odb: build/eco/inputs.sha256
+	$(OPENROAD_RUN) -log build/eco/extract.log flow/eco_extract.tcl
 	$(OPENROAD_RUN) -log build/eco/openroad.log flow/eco.tcl
 	$(OPENROAD_RUN) -log build/eco/route.log flow/eco_route.tcl
 

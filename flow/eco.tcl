@@ -3,7 +3,6 @@
 
 source flow/setup.tcl
 set out build/eco
-file mkdir $out
 set started [clock seconds]
 
 read_db build/route/ble_capture.odb
@@ -15,34 +14,7 @@ read_sdc constraints/ble_capture_func.sdc
 set_layers
 set block [ord::get_db_block]
 
-# Net names
-# The clock-tree stage names some nets after the buffers that drive them,
-# and a SPEF node of such a net reads back as an instance pin, which leaves
-# the net without parasitics. They are renamed before the first extraction.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    set new "${name}_net"
-    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
-        append new _
-    }
-    $net rename $new
-    incr renamed
-}
-puts "nets renamed: $renamed"
-
-# Parasitics as sign-off extracts them
-proc extract_corners {name} {
-    global kit out
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $kit(platform)/IHP_rcx_patterns.rules
-    write_spef $out/$name.spef
-    foreach corner {slow fast} {
-        exec python3 flow/scale_spef.py --corner $corner $out/$name.spef $out/${name}_$corner.spef
-        read_spef -corner $corner $out/${name}_$corner.spef
-    }
-}
+source flow/eco_names.tcl
 
 proc timing_summary {} {
     set setup [sta::time_sta_ui [sta::worst_slack_scene slow max]]
@@ -64,12 +36,19 @@ proc note {line} {
     flush $stream
 }
 
-extract_corners before
+# Parasitics of the extraction session
+# The extraction rewrites every wire in the database's order, and detailed
+# routing then misreads a turn into an extended point as a diagonal segment
+# (DRT-1010, 70 nets at SRAM pins). So extraction and the antenna check run
+# in a session of their own (flow/eco_extract.tcl), and this one reads
+# their files.
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/before_$corner.spef
+}
 note "before: [timing_summary]"
 note "before: [electrical_summary]"
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_before.rpt
-set antenna_nets [check_antennas -report_file $out/antenna_before.rpt]
-note "before: antenna nets $antenna_nets"
+note "before: antenna nets [exec cat $out/antenna_before.count]"
 
 # Clock wires
 # Every clock net is fingerprinted from its wire encoding, so that a reroute

@@ -4,11 +4,6 @@ source flow/setup.tcl
 set out build/eco
 set started [clock seconds]
 
-# Detailed routing comes first in its own session. Run in the session that
-# made the edit, the router misread wires it had written itself, at SRAM
-# pins, as diagonal segments (DRT-1010), and with those wires removed it
-# left 819,020 markers after the first pass; read fresh from the database,
-# the same wires route clean.
 read_db $out/edited.odb
 set block [ord::get_db_block]
 set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
@@ -79,6 +74,13 @@ note "route: [llength $unrouted] unrouted nets [lrange $unrouted 0 9]"
 note "route: [llength $changed] of $clock_count clock nets with other wires [lrange $changed 0 9]"
 note "route: $ruled nets under the clock rule"
 
+# The database is written ahead of the extraction, which rewrites its wires.
+if {$markers > 0 || [llength $unrouted] > 0} {
+    write_db $out/rejected.odb
+} else {
+    write_db $out/ble_capture.odb
+}
+
 # Sign-off's view of the result
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit(platform)/IHP_rcx_patterns.rules
@@ -101,7 +103,5 @@ note "route: [expr {[clock seconds] - $started}] s"
 close $stream
 
 if {$markers > 0 || [llength $unrouted] > 0} {
-    write_db $out/rejected.odb
     error "detailed routing left $markers markers and [llength $unrouted] unrouted nets"
 }
-write_db $out/ble_capture.odb
