@@ -75,7 +75,11 @@ note "route: [llength $changed] of $clock_count clock nets with other wires [lra
 note "route: $ruled nets under the clock rule"
 
 # The database is written ahead of the extraction, which rewrites its wires.
-if {$markers > 0 || [llength $unrouted] > 0} {
+# A changed clock wire rejects it: in eco-1 the router rewrote 1,069 clock
+# nets, and the extraction then found core_clk off its port and ring_clk
+# with no pin at all.
+set rejected [expr {$markers > 0 || [llength $unrouted] > 0 || [llength $changed] > 0}]
+if {$rejected} {
     write_db $out/rejected.odb
 } else {
     write_db $out/ble_capture.odb
@@ -102,6 +106,6 @@ report_checks -path_delay min -scenes fast -digits 3 >> $out/timing_after.rpt
 note "route: [expr {[clock seconds] - $started}] s"
 close $stream
 
-if {$markers > 0 || [llength $unrouted] > 0} {
-    error "detailed routing left $markers markers and [llength $unrouted] unrouted nets"
+if {$rejected} {
+    error "detailed routing left $markers markers, [llength $unrouted] unrouted nets and [llength $changed] changed clock nets"
 }

@@ -305,3 +305,12 @@ that change do not compare.
      - 0
      - 0 router markers; DRC clean, LVS clean
      - 63,035 cells synthesized, 1.60 mm2 routed; 41 slew pins, 2 SRAM loads, 17 antenna nets (runs/route-8.rst)
+   * - eco-1
+     - bf9a8c8
+     - ECO on route-8's routed database, rejected
+     - not measured
+     - not measured
+     - not measured
+     - 0 (incremental)
+     - 0 router markers; 1,069 clock nets rewritten, core_clk and ring_clk cut from their ports in the extraction
+     - 43 buffers and 18 diodes added (runs/eco-1.rst)
