@@ -323,3 +323,12 @@ that change do not compare.
      - 0
      - not routed
      - front guide to three quarters of the tag column, shared tie cells; 107 placed squares over 90% (runs/density-1.rst)
+   * - eco-1
+     - bf9a8c8
+     - ECO on route-8's routed database, rejected
+     - not measured
+     - not measured
+     - not measured
+     - 0 (incremental)
+     - 0 router markers; 1,069 clock nets rewritten, core_clk and ring_clk cut from their ports in the extraction
+     - 43 buffers and 18 diodes added (runs/eco-1.rst)
