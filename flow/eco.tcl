@@ -144,13 +144,81 @@ proc take_snapshot {} {
     }
 }
 
+# Clock metal over new cells
+# The ECO route holds every clock wire where it is, so a new cell with a
+# pin under clock metal on Metal1 or Metal2 cannot be reached (in a trial,
+# a leaf wire of a lane clock ran over a new buffer's input). The clock
+# shapes there are sorted into 10 um bins, and a pin within 0.3 um of one
+# gives a conflict.
+proc clock_shapes {} {
+    global clock_nets
+    set bins [dict create]
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    foreach net $clock_nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set layer [$via getBottomLayer]
+                } else {
+                    set layer [$shape getTechLayer]
+                }
+                if {[$layer getName] ni {Metal1 Metal2}} continue
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                for {set bx [expr {[$shape xMin] / 10000}]} {$bx <= [$shape xMax] / 10000} {incr bx} {
+                    for {set by [expr {[$shape yMin] / 10000}]} {$by <= [$shape yMax] / 10000} {incr by} {
+                        dict lappend bins $bx,$by $box
+                    }
+                }
+            }
+        }
+    }
+    return $bins
+}
+
+proc clock_conflicts {cells bins} {
+    set conflicts {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            set x1 [expr {[$pin xMin] - 300}]
+            set y1 [expr {[$pin yMin] - 300}]
+            set x2 [expr {[$pin xMax] + 300}]
+            set y2 [expr {[$pin yMax] + 300}]
+            for {set bx [expr {$x1 / 10000}]} {$bx <= $x2 / 10000} {incr bx} {
+                for {set by [expr {$y1 / 10000}]} {$by <= $y2 / 10000} {incr by} {
+                    if {![dict exists $bins $bx,$by]} continue
+                    foreach box [dict get $bins $bx,$by] {
+                        lassign $box cx1 cy1 cx2 cy2
+                        if {$cx1 < $x2 && $x1 < $cx2 && $cy1 < $y2 && $y1 < $cy2} {
+                            lappend conflicts $box
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $conflicts]
+}
+
 # Legalize the edit
 # Unchanged cells are locked around detailed_placement, so that only new
 # cells move, and get their own status back after it. A net is rerouted
 # when it is new, has gained or lost a pin, or reaches a cell that moved or
 # changed master.
 proc legalize_and_release {} {
-    global block cells pin_counts clock_prints
+    global block cells pin_counts clock_prints clock_nets
 
     set movable {}
     foreach inst [$block getInsts] {
@@ -162,6 +230,26 @@ proc legalize_and_release {} {
         }
     }
     detailed_placement
+
+    # A new cell under clock metal is pushed off it by a placement blockage
+    # over the clock shape, 0.5 um wider on each side. The blockages are
+    # removed after legalization.
+    set bins [clock_shapes]
+    set blockages {}
+    for {set round 0} {$round < 5} {incr round} {
+        set conflicts [clock_conflicts $movable $bins]
+        if {$conflicts eq {}} break
+        foreach box $conflicts {
+            lassign $box x1 y1 x2 y2
+            lappend blockages [odb::dbBlockage_create $block [expr {$x1 - 500}] [expr {$y1 - 500}] [expr {$x2 + 500}] [expr {$y2 + 500}]]
+        }
+        detailed_placement
+    }
+    note "edit: [llength $blockages] clock shapes over new cells' pins, [llength [clock_conflicts $movable $bins]] left after [expr {$round}] rounds of legalization"
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {

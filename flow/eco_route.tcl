@@ -6,12 +6,7 @@ set started [clock seconds]
 
 read_db $out/edited.odb
 set block [ord::get_db_block]
-set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
-set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
-detailed_route \
-    -output_drc $out/drc.rpt \
-    -droute_end_iter $end_iter \
-    -verbose 1
+set tech [[ord::get_db] getTech]
 
 set stream [open $out/eco.rpt a]
 proc note {line} {
@@ -20,6 +15,268 @@ proc note {line} {
     puts $stream $line
     flush $stream
 }
+
+proc wire_print {wire} {
+    if {$wire eq "NULL"} {
+        return none
+    }
+    set data {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        lappend data [$wire getData $i] [$wire getOpcode $i]
+    }
+    return [zlib crc32 $data]
+}
+
+# Held nets
+# Detailed routing rewrites wires that it was not asked to route (in eco-1,
+# 1,069 clock nets, with core_clk and ring_clk cut from their ports). So
+# every net that kept its wire through the edit is held while the router
+# runs: its wire is detached from the net, its shapes are copied into
+# special wiring, and the net is marked special. The router then reads it
+# as fixed metal and routes only the nets that the edit left without wires.
+# The held nets' guides are set aside as well, since the router would take
+# a special net with guides for one to route.
+set layer_by_id [dict create]
+foreach layer [$tech getLayers] {
+    dict set layer_by_id [$layer getId] $layer
+}
+set path_iterator [odb::new_dbWirePathItr]
+set wire_path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+
+# The wire's segments, vias and patches (RECT records, which the path
+# iterator skips). A patch is written after a path start point, and its
+# corners are offsets from that point.
+proc wire_shapes {net} {
+    global layer_by_id path_iterator wire_path path_shape
+    set wire [$net getWire]
+    set shapes {}
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $wire_path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set point [odb::dbWirePathShape_point_get $path_shape]
+                lappend shapes [list $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$point x] [$point y]]
+            } else {
+                lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$wire getOpcode $i] & 0x1F) != 14} continue
+        if {$i < 3 || ([$wire getOpcode [expr {$i - 3}]] & 0x1F) != 0
+            || ([$wire getOpcode [expr {$i - 2}]] & 0x1F) != 4
+            || ([$wire getOpcode [expr {$i - 1}]] & 0x1F) != 5} {
+            error "patch of [$net getName] does not follow a path start"
+        }
+        set layer [dict get $layer_by_id [$wire getData [expr {$i - 3}]]]
+        set x [$wire getData [expr {$i - 2}]]
+        set y [$wire getData [expr {$i - 1}]]
+        lappend shapes [list $layer \
+            [expr {$x + [$wire getData $i]}] [expr {$y + [$wire getData [expr {$i + 1}]]}] \
+            [expr {$x + [$wire getData [expr {$i + 2}]]}] [expr {$y + [$wire getData [expr {$i + 3}]]}]]
+    }
+    return $shapes
+}
+
+proc hold_net {net shapes} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net FIXED]
+    foreach shape $shapes {
+        if {[llength $shape] == 7} {
+            odb::dbSBox_create $swire [lindex $shape 0] [lindex $shape 5] [lindex $shape 6] STRIPE
+        } else {
+            add_box $swire {*}$shape
+        }
+    }
+    $wire detach
+    $net setSpecial
+    return [list $wire $swire]
+}
+
+# A special box is read by the router as a centre line and a width, so each
+# one gets its direction, and a shape type other than NONE so that its ends
+# are not extended. A patch of odd width (155 nm on Metal2) has no centre
+# line on the grid, so it is held as two boxes one unit narrower that
+# together cover it exactly.
+proc add_box {swire layer x1 y1 x2 y2} {
+    if {$x2 - $x1 >= $y2 - $y1} {
+        set direction $::odb::dbSBox_HORIZONTAL
+        if {($y2 - $y1) % 2} {
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 [expr {$y2 - 1}] STRIPE $direction
+            set y1 [expr {$y1 + 1}]
+        }
+    } else {
+        set direction $::odb::dbSBox_VERTICAL
+        if {($x2 - $x1) % 2} {
+            odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2 STRIPE $direction
+            set x1 [expr {$x1 + 1}]
+        }
+    }
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction
+}
+
+# Nets released around the edit
+# The router cannot reach a pin whose access points lie under held metal
+# (eco-1's edit, all held: 13 shorts on Metal2 at new buffers' pins that no
+# pass removed). So a signal net with metal within 2 um of a pin of a net
+# to route is left to the router with its wire and guides. Clock nets are
+# held wherever they run.
+set clock_names [dict create]
+set stream_prints [open $out/clock_wires.txt]
+while {[gets $stream_prints line] >= 0} {
+    dict set clock_names [lindex $line 0] 1
+}
+close $stream_prints
+
+set margin 2000
+set bin_size 10000
+set windows [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        lassign $window x1 y1 x2 y2
+        for {set bx [expr {$x1 / $bin_size}]} {$bx <= $x2 / $bin_size} {incr bx} {
+            for {set by [expr {$y1 / $bin_size}]} {$by <= $y2 / $bin_size} {incr by} {
+                dict lappend windows $bx,$by $window
+            }
+        }
+    }
+}
+
+proc near_edit {shapes} {
+    global windows bin_size
+    foreach shape $shapes {
+        lassign $shape object x1 y1 x2 y2
+        for {set bx [expr {$x1 / $bin_size}]} {$bx <= $x2 / $bin_size} {incr bx} {
+            for {set by [expr {$y1 / $bin_size}]} {$by <= $y2 / $bin_size} {incr by} {
+                if {![dict exists $windows $bx,$by]} continue
+                foreach window [dict get $windows $bx,$by] {
+                    lassign $window wx1 wy1 wx2 wy2
+                    if {$x1 < $wx2 && $wx1 < $x2 && $y1 < $wy2 && $wy1 < $y2} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set held {}
+set held_prints [dict create]
+set released_prints [dict create]
+set clock_near 0
+set guides {}
+set box_count 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set shapes [wire_shapes $net]
+    set near [near_edit $shapes]
+    if {$near && ![dict exists $clock_names $name]} {
+        dict set released_prints $name [wire_print [$net getWire]]
+        continue
+    }
+    incr clock_near $near
+    dict set held_prints $name [wire_print [$net getWire]]
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list $net [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    lassign [hold_net $net $shapes] wire swire
+    lappend held $net $wire $swire
+    incr box_count [llength $shapes]
+}
+set to_route 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    incr to_route
+}
+note "route: [expr {[llength $held] / 3}] nets held ($box_count shapes, [llength $guides] guides set aside, $clock_near of them clock nets near the edit), [dict size $released_prints] signal nets released near the edit, $to_route nets to route"
+
+# Access points
+# With held nets special, the router crashed while writing its pin access
+# over the access points stored in the database (signal 11 in
+# dbITerm::setAccessPoint). They are cleared first, so that pin access is
+# computed afresh, as for a design read from DEF.
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set count 0
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                set count [expr {max($count, [llength [$mpin getPinAccess]])}]
+            }
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            $master clearPinAccess $i
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach point [$bpin getAccessPoints] {
+            odb::dbAccessPoint_destroy $point
+        }
+    }
+}
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal4-Metal5
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
+detailed_route \
+    -output_drc $out/drc.rpt \
+    -droute_end_iter $end_iter \
+    -verbose 1
+
+# Held nets back
+# Each held net loses its special wiring and gets its own wire back.
+set rewired 0
+foreach {net wire swire} $held {
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+    $wire attach $net
+}
+foreach guide $guides {
+    lassign $guide net layer via_layer x1 y1 x2 y2 congested on_term jumper
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $restored setIsConnectedToTerm $on_term
+    $restored setIsJumper $jumper
+}
+set held_changed {}
+dict for {name print} $held_prints {
+    if {[wire_print [[$block findNet $name] getWire]] ne $print} {
+        lappend held_changed $name
+    }
+}
+set released_changed 0
+dict for {name print} $released_prints {
+    if {[wire_print [[$block findNet $name] getWire]] ne $print} {
+        incr released_changed
+    }
+}
+note "route: [expr {[llength $held] / 3}] held nets restored, [llength $held_changed] with other wires [lrange $held_changed 0 9], $rewired given wires by the router"
+note "route: $released_changed of [dict size $released_prints] released signal nets rerouted"
 
 set markers 0
 if {[file exists $out/drc.rpt]} {
@@ -33,17 +290,6 @@ read_sdc constraints/ble_capture_func.sdc
 set_layers
 
 # Routed nets and unchanged clock wires
-proc wire_print {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return none
-    }
-    set data {}
-    for {set i 0} {$i < [$wire length]} {incr i} {
-        lappend data [$wire getData $i] [$wire getOpcode $i]
-    }
-    return [zlib crc32 $data]
-}
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -59,7 +305,7 @@ while {[gets $stream_prints line] >= 0} {
     lassign $line name print
     incr clock_count
     set net [$block findNet $name]
-    if {$net eq "NULL" || [wire_print $net] ne $print} {
+    if {$net eq "NULL" || [wire_print [$net getWire]] ne $print} {
         lappend changed $name
     }
 }
@@ -78,7 +324,7 @@ note "route: $ruled nets under the clock rule"
 # A changed clock wire rejects it: in eco-1 the router rewrote 1,069 clock
 # nets, and the extraction then found core_clk off its port and ring_clk
 # with no pin at all.
-set rejected [expr {$markers > 0 || [llength $unrouted] > 0 || [llength $changed] > 0}]
+set rejected [expr {$markers > 0 || [llength $unrouted] > 0 || [llength $changed] > 0 || [llength $held_changed] > 0}]
 if {$rejected} {
     write_db $out/rejected.odb
 } else {
@@ -107,5 +353,5 @@ note "route: [expr {[clock seconds] - $started}] s"
 close $stream
 
 if {$rejected} {
-    error "detailed routing left $markers markers, [llength $unrouted] unrouted nets and [llength $changed] changed clock nets"
+    error "detailed routing left $markers markers, [llength $unrouted] unrouted nets, [llength $changed] changed clock nets and [llength $held_changed] changed held nets"
 }
