@@ -143,7 +143,7 @@ build/eco/ble_capture.odb: build/eco/inputs.sha256
 # Final database, GDS and checks of the routed design
 final: build/final/ble_capture.gds
 
-build/final/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/final.tcl flow/scale_spef.py flow/stream_gds.py $(SDC) $(PNR_SETUP) FORCE
+build/final/inputs.sha256: build/eco/ble_capture.odb flow/setup.tcl flow/final.tcl flow/scale_spef.py flow/stream_gds.py $(SDC) $(PNR_SETUP) FORCE
 	$(call stamp,$(OPENROAD_VERSION))
 
 build/final/ble_capture.gds: build/final/inputs.sha256

@@ -123,11 +123,11 @@ proc add_box {swire layer x1 y1 x2 y2} {
 }
 
 # Nets released around the edit
-# The router cannot reach a pin whose access points lie under held metal
-# (eco-1's edit, all held: 13 shorts on Metal2 at new buffers' pins that no
-# pass removed). So a signal net with metal within 2 um of a pin of a net
-# to route is left to the router with its wire and guides. Clock nets are
-# held wherever they run.
+# The router cannot reach a pin whose access points lie under held metal.
+# With every net held, eco-1's edit kept 13 shorts on Metal2 at new
+# buffers' pins through eleven passes. So a signal net with metal within
+# 2 um of a pin of a net to route is left to the router with its wire and
+# guides. Clock nets are held wherever they run.
 set clock_names [dict create]
 set stream_prints [open $out/clock_wires.txt]
 while {[gets $stream_prints line] >= 0} {

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 set out build/final
 
-read_db build/route/ble_capture.odb
+read_db build/eco/ble_capture.odb
 set ::clock_tree_built 1
 # The functional constraints as sign-off reads them, with scan_en and
 # test_mode held low, so that the report below times what sign-off times.
