@@ -332,3 +332,12 @@ that change do not compare.
      - 0 (incremental)
      - 0 router markers; 1,069 clock nets rewritten, core_clk and ring_clk cut from their ports in the extraction
      - 43 buffers and 18 diodes added (runs/eco-1.rst)
+   * - eco-2
+     - bf9a8c8
+     - ECO on route-8's routed database, final database; signoff antenna, electrical, slack, routing and lvs
+     - +0.072 (signoff, slow, maximum RC)
+     - 0 (signoff)
+     - +0.029 (func, fast); +0.0027 (shift, slow)
+     - 0 (incremental)
+     - 0 router markers, no clock wire changed; DRC not run, LVS clean
+     - eco-1's 43 buffers and 18 diodes; 0 slew pins, 0 SRAM loads, 2 antenna nets (runs/eco-2.rst)
