@@ -89,7 +89,11 @@ and the route session's::
 
 The clock comparison is the stage's own check by wire encoding against the
 prints taken from route-8's database before the edit. It failed in eco-1 on
-1,069 nets. In the extraction of the result core_clk and ring_clk keep their
+1,069 nets. A one-off comparison outside the flow, of every net's wire
+encoding in three databases, agrees with it. All 3,058 clock nets are the
+same in route-8's database and the ECO's, and between the edited database
+and the ECO's only the 25 released signal nets changed, besides the 103
+nets that the edit left without wires. In the extraction of the result core_clk and ring_clk keep their
 ports (2.40 fF and 3.95 fF, against 2.41 fF and 3.95 fF before), and the SPEF
 reads back.
 
