@@ -1514,8 +1514,8 @@ below them. Trunk repeaters stand about 1,000 um apart.
 
 The repeater pitch is set by insertion delay, not by slew. At the slow
 corner a trunk buffer costs about 0.13 ns, while 1,000 um of double-width
-Metal5 adds only some 0.03 ns of wire delay and leaves the slew near 0.1 ns,
-far inside the 0.35 ns limit. With repeaters every 400 to 500 um, ten
+Metal5 adds only some 0.06 ns of wire delay and leaves the slew at the far
+end under 0.25 ns, inside the 0.35 ns limit (trunk-1). With repeaters every 400 to 500 um, ten
 buffers stood between the pin and a tap, and the latest register came
 3.119 ns after the clock edge at the pin (route-8), over the 3.0 ns target.
 At 1,000 um the pin buffer, one root-chain repeater, the root, two branch

@@ -256,10 +256,10 @@ for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
 # Repeaters
 # A run is cut into whole pieces as close to 1,000 um as possible. At slow a
 # repeater costs about 0.13 ns, while 1,000 um of double-width Metal5 adds
-# about 0.03 ns of wire delay and keeps the slew near 0.1 ns. At 450 um ten
-# buffers stood between the pin and a tap, and the latest register was
-# 3.119 ns behind the pin (route-8). A repeater that would stand on a
-# keep-out moves to its far edge.
+# about 0.06 ns of wire delay, and the slew at the far end stays under
+# 0.25 ns. At 450 um ten buffers stood between the pin and a tap, and the
+# latest register was 3.119 ns behind the pin (route-8). A repeater that
+# would stand on a keep-out moves to its far edge.
 set repeater_pitch 1000.0
 proc run_sites {from to {y {}}} {
     if {$y eq {}} {
