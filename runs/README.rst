@@ -332,3 +332,12 @@ that change do not compare.
      - 0 (incremental)
      - 0 router markers; 1,069 clock nets rewritten, core_clk and ring_clk cut from their ports in the extraction
      - 43 buffers and 18 diodes added (runs/eco-1.rst)
+   * - trunk-1
+     - bf9a8c8
+     - final stage, from route-8's placement
+     - -0.448
+     - -0.7
+     - -0.020
+     - 0
+     - 0 router markers
+     - trunk repeaters 1,000 um apart; insertion 2.656 ns at slow (route-8 3.119 ns), 229 clock pieces on Metal2/Metal3 (runs/trunk-1.rst)
