@@ -95,7 +95,7 @@ build/place/ble_capture.odb: build/place/inputs.sha256
 # Clock trees
 cts: build/cts/ble_capture.odb
 
-build/cts/inputs.sha256: build/place/ble_capture.odb flow/setup.tcl flow/cts.tcl build/setup/clock_ndr.tcl $(SDC) $(PNR_SETUP) FORCE
+build/cts/inputs.sha256: build/place/ble_capture.odb flow/setup.tcl flow/cts.tcl flow/rebuffer_chains.tcl build/setup/clock_ndr.tcl $(SDC) $(PNR_SETUP) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(THREADS))
 
 build/cts/ble_capture.odb: build/cts/inputs.sha256
@@ -113,7 +113,7 @@ build/hold/ble_capture.odb: build/hold/inputs.sha256
 # Global routing, repair and antennas
 grt: build/grt/ble_capture.odb
 
-build/grt/inputs.sha256: build/hold/ble_capture.odb flow/setup.tcl flow/grt.tcl $(SDC) $(PNR_SETUP) FORCE
+build/grt/inputs.sha256: build/hold/ble_capture.odb flow/setup.tcl flow/grt.tcl flow/rebuffer_chains.tcl $(SDC) $(PNR_SETUP) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(THREADS))
 
 build/grt/ble_capture.odb: build/grt/inputs.sha256

@@ -818,6 +818,8 @@ estimate_parasitics -placement
 # it pushed the hold buffers of the full matcher channel 60 um aside. Hold
 # gets a second round where legalization has made it negative again.
 repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 100
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.03

@@ -122,6 +122,8 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 global_route -start_incremental
 repair_design -slew_margin 45 -cap_margin 45
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100
+source flow/rebuffer_chains.tcl
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 utl::teeStringBegin
