@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 read_constraints shift
 set_layers
 
+# Clock wires are estimated as Metal4 and Metal5, as in the tree stage. The
+# platform's mixed clock figure made each 1,000 um trunk segment 0.2 to
+# 0.3 ns slower than extracted (trunk-1), so the spines read up to 1 ns
+# later than the gated trees fed near the pin.
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 # In shift one tester clock drives all three trees, so every crossing
 # between them is timed for hold, which func leaves to its maximum-delay
 # bound. Paths within one tree are the same in both modes and func repairs
