@@ -102,8 +102,9 @@ $PDK_ROOT. The ORFS platform files in $FLOW_HOME are read in place for the cell 
     make place                # synthesis to a placed database in build/place/ (and build/place/units.png)
     make cts                  # clock trees (build/cts/tree.rpt, timing.rpt)
     make hold                 # hold pads between the clock trees, timed in scan shift
-    make grt                  # global routing, repair, clock-trunk diodes, antennas, congestion map
+    make grt                  # clock-trunk diodes, global routing, repair, antennas, congestion map
     make route                # fill cells and detailed routing
+    make eco                  # slew, load and antenna fixes on the routed database, clock wiring held
     make final                # final database, netlists, SDC, SPEF scaled to each corner, the GDS
     make views                # Liberty views, one corner a session
     make handoff              # hand-off views in build/handoff, each read back, listed in MANIFEST.txt
