@@ -1607,6 +1607,17 @@ on the same database. The flow now restores the PDK's via resistances
 after the estimates, and the final stage extracts with them and reads its
 SPEF back scaled to each corner.
 
+Extraction still finds what the estimates missed: in route-8, 41 slew pins,
+two SRAM outputs over their load and 17 nets over the antenna ratio after
+detailed routing. An ECO stage on the routed database takes the last of
+these. It extracts as sign-off does, puts a buffer at each driver over the
+slew or load limit (at a 10% margin) and a diode beside each gate over the
+antenna ratio, legalizes only the new cells, and routes only the nets that
+the edit touched. While it routes, every other net is held as special
+wiring, because the detailed router otherwise rewrites wires it was not
+asked to route, the double-width clock nets among them. The stage fails on
+any router marker, unrouted net or changed clock wire.
+
 The functional constraints leave scan_en and test_mode free in the flow, so
 the repairs also see the scan paths. Shift mode is timed in a session of
 its own after the clock trees, where hold is repaired with its own
