@@ -60,6 +60,11 @@ proc pad {name net loads} {
     }
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $output
+
+    # Later repairs time func only, where these paths are not timed, and
+    # route-9's global-route repair swapped shift_hold_43 for a buf_2: shift
+    # hold then missed by 0.015 ns at fast into u_sync_ring.meta.
+    $inst setDoNotTouch 1
 }
 
 set pads 0
