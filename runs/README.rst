@@ -350,3 +350,12 @@ that change do not compare.
      - 0 (incremental)
      - 0 router markers, no clock wire changed; DRC not run, LVS clean
      - eco-1's 43 buffers and 18 diodes; 0 slew pins, 0 SRAM loads, 2 antenna nets (runs/eco-2.rst)
+   * - route-9
+     - bf9a8c8
+     - final stage and ECO; sign-off checks slack, electrical, antenna, routing, lvs, clocks
+     - +0.019
+     - 0
+     - +0.012 func, -0.015 shift
+     - 0
+     - 0 router markers; whole sign-off run not finished when recorded
+     - 63,035 cells synthesized; 0 slew pins, 1 SRAM load, 0 antenna nets, insertion 2.495 ns (runs/route-9.rst)

@@ -10,7 +10,7 @@ table from CONNECT_IND PDUs, and matched packets leave at the east end as timest
 32-bit valid/ready stream. Configuration and counters are reached over a daisy-chained register
 ring. The block is a 5:1 strip, 4,322.88 x 876.96 um, with five SRAM macros in each of its two rows.
 
-![Routed block, run route-8: macros grey, cells coloured by unit (west units blue, pfb_filter and dft40 green, demod orange, link_matcher red, conn_learner purple, record_builder brown), the core_clk trunk black](runs/route-8-units.png)
+![Routed block, run route-9: macros grey, cells coloured by unit (west units blue, pfb_filter and dft40 green, demod orange, link_matcher red, conn_learner purple, record_builder brown), the core_clk trunk black](runs/route-9-units.png)
 
 The specification is in doc/plan.rst (the design, memories bit by bit, clocking, floorplan and the
 derived budgets) and doc/interface.rst (ports, ring frames, registers, records and the outcome
@@ -19,75 +19,71 @@ block, and doc/design_review.rst keeps the reviews of the plan and of its change
 
 ## Status
 
-**Not signed off.** The RTL is frozen again at commit bf9a8c8, after the lookup moved to the
-access-address detection, the fixes of that change's second review and the unit reset stages kept
-apart, each with its reason in its commit (the first freeze was 26d08a0). It went through the whole
-flow from synthesis in run route-8 (flow of commit 1febdf7), and a
-whole `signoff run signoff/ble_capture.toml --record` in func and shift at the slow, typical and
-fast corners ended SIGNOFF FAIL: 24 checks passed, and rtl, drc and slack failed only on rows of
-signoff/pending under which nothing failed any more (removed since), so antenna and electrical are
-the open sign-off items. Every sign-off timing check passes at every corner in both modes. What is open
-is listed below and in signoff/pending with its figure. Figures name the run that made them; the
-runs and their commits are in runs/README.rst.
+**Not signed off.** The RTL is frozen at commit bf9a8c8 (the lookup at the access-address detection,
+the fixes of that change's second review and the unit reset stages kept apart; the first freeze was
+26d08a0). Run route-9 took it through the flow of commit 2deca6a: the new clock trunk, the front
+guides and shared tie cells, global-route repair at wider margins, and the ECO stage on the routed
+database. Its sign-off so far is `signoff run signoff/ble_capture.toml --only
+slack,electrical,antenna,routing,lvs,clocks` (route-9 in the table below); the checks it did not
+run (DRC, IR drop, equivalence, gate-level runs, crossings and the rest) are quoted from route-8's
+whole run, on the same RTL with the previous flow, and are marked so. Figures name the run that made
+them; runs/README.rst lists the runs and their commits.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.061 ns at slow with maximum RC, +1.596 ns typical, +2.343 ns fast; the flow's own final report +0.061 ns | route-8, 1febdf7 |
-| Hold, slow and fast | uncertainty 0.05 ns | func +0.132 / +0.071 / +0.029 ns (slow, typical, fast); shift +0.0007 / +0.051 / +0.029 ns | route-8, 1febdf7 |
-| Recovery and removal | met | recovery +3.28 ns (func, slow), removal +0.195 ns (shift, fast) | route-8, 1febdf7 |
-| Scan shift | 25 MHz | shift setup +16.64 ns at slow; all 8 chains shift 3,304 cycles without a wrong bit (tests/scan/run.sh) | route-8, 1febdf7 |
-| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.422 ns at slow and 0.171 ns at fast; insertion delay 3.119 ns at slow (latest register, mean 2.899 ns) over 3.0 ns, 1.351 ns at fast (tests/own_checks.sh with sign-off's parasitics) | route-8, 1febdf7 |
-| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | route-8 signoff bench, bf9a8c8 |
+| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.019 ns at slow with maximum RC, +1.517 ns typical, +2.303 ns fast; the flow's own final report +0.019 ns | route-9, 2deca6a |
+| Hold, slow and fast | uncertainty 0.05 ns | func +0.058 / +0.036 / +0.012 ns (slow, typical, fast); shift +0.058 / +0.036 / **-0.015 ns** (one endpoint at fast) | route-9, 2deca6a |
+| Recovery and removal | met | recovery +3.37 ns (func, slow), removal +0.144 ns (shift, fast) | route-9, 2deca6a |
+| Scan shift | 25 MHz | shift setup +17.49 ns at slow; all 8 chains shift 3,304 cycles without a wrong bit (tests/scan/run.sh) | route-9 (setup), route-8 (chains), 1febdf7 |
+| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.334 ns at slow and 0.212 ns at fast; insertion delay 2.495 ns at slow (latest register, mean 2.399 ns), 1.133 ns at fast; smp_clk 2.362 ns, ring_clk 2.265 ns (flow/report_clock_skew.py on the final stage's extraction) | route-9, 2deca6a |
+| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | CI dry run of 4667f7e, bf9a8c8 |
 | Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | make test, bf9a8c8 |
-| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,035 cells with the 10 macros after synthesis; 1.60 mm2 of cells routed | route-8, 1febdf7 |
-| Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.0% | route-8, 1febdf7 |
-| Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | 41 data pins over 0.75 ns at slow (worst 0.870 ns, in dft40); 2 SRAM outputs over 64 fF (71.6 fF at most) | route-8, 1febdf7 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no router marker, no open or short; non-leaf clock nets on Metal4 and Metal5 but for 254 pieces on Metal2 and Metal3 (6,271 um and 11,703 um against 146,398 um) | route-8, 1febdf7 |
-| Antenna ratio | the PDK's rules | 17 signal nets over (no clock net) | route-8, 1febdf7 |
-| DRC, LVS | no violation | DRC clean (no marker in the PDK's deck or any of the six extra-rule decks; density not checked by sign-off); LVS clean (12 of 12) | route-8, 1febdf7 |
+| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,035 cells with the 10 macros after synthesis | route-9 (route-8's synthesis), bf9a8c8 |
+| Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.0% | route-9, 2deca6a |
+| Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew limit; **one SRAM output at 64.74 fF** over its 64 fF | route-9, 2deca6a |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes (no open or short); non-leaf clock nets on Metal4 and Metal5 but for **225 pieces** on Metal2 and Metal3, up to 37.6 um | route-9, 2deca6a |
+| Antenna ratio | the PDK's rules | no net over the ratio (29 after detailed routing, cleared by the ECO stage) | route-9, 2deca6a |
+| DRC, LVS | no violation | LVS clean (12 of 12) in route-9; DRC clean in route-8 (no marker in the PDK's deck or the six extra-rule decks), not yet run on route-9 | route-9 / route-8 |
 | Static IR drop | 3% per rail | 0.14% (1.70 mV) on VDD and 0.12% (1.49 mV) on VSS at 139 mW, fed at the 517 crossings of the chip's TopMetal2 straps | route-8, 1febdf7 |
-| Coverage | 90% of lines and branches | 95.9% of lines, 93.6% of branches | route-8, bf9a8c8 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 80.0% (16 of 20) | route-8, bf9a8c8 |
+| Coverage | 90% of lines and branches | 95.9% of lines, 93.6% of branches (route-8); the check passes again in the CI dry run of 4667f7e | route-8, bf9a8c8 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 80.0% (16 of 20) | CI dry run of 4667f7e, bf9a8c8 |
+| Placed density (own check) | no 20 um square over 90% | **107 squares** over 90% | route-9, 2deca6a |
 
 Open, with the best figure and its cause (signoff/pending lists each):
 
-- Slew: 41 data pins at the slow corner with maximum RC are over 0.75 ns, worst 0.870 ns, spread over
-  dft40, the record builder, the matcher and the filter bank, each a small cell driving a long net
-  that global-route repair (30% margin) saw inside the limit. Two channel-state SRAM outputs drive
-  more than their 64 fF (71.6 fF and 65.1 fF at slow, one of them 64.4 fF at typical): their read
-  registers sit in the densest stretch of the floorplan. route-4 had 181 pins and 12 outputs.
-- Antenna: 17 signal nets break the ratio after detailed routing (worst 347 against 200 on Metal3),
-  because detailed routes differ from the global ones that repair_antennas judged. The diodes that
-  the global-route stage now puts on the clock trunk cleared every clock net (route-4 had 6 tap
-  nets among 18). A repair after detailed routing broke 131 double-width clock nets in route-4 and
-  is not used.
-- Clock layers: the own check finds 254 pieces of non-leaf clock wire on Metal2 and
-  Metal3 beyond one global-routing cell of a pin, up to 23.7 um (route-4: 175). Global routing keeps
-  those nets on Metal4 and Metal5, but detailed routing reaches buffer pins with Metal2 and Metal3
-  runs, and it has no layer range of its own for a net.
-- Insertion delay: 3.119 ns at slow to the latest core register (mean 2.899 ns), against 3.0 ns;
-  the sample and ring trees, padded to the core tree for shift, reach 3.160 and 3.082 ns. route-4
-  had 2.983 ns. Skew is 0.422 ns.
-- Placed density: flow/check_density.py finds 393 squares of 20 um over 90% cell density in the
-  placed route-8, nearly all in the front stretch (west units, pfb_filter, dft40, demod), which the
-  floorplan sizes at a density of 0.765 because the outline leaves the front 414 um of full-height
-  width. The review of the floorplan change asked for none.
+- Shift hold: one path from the ring tree into a core synchronizer (u_ring.ring_up to
+  u_regs.u_sync_ring.meta) misses by 0.015 ns at fast. The shift hold stage had put a delay cell on
+  it, and global-route repair, which times func only, swapped that cell for a buf_2. The pads are
+  dont-touch from the next run on.
+- SRAM load: u_demod.u_cs1.u_macro/A_DOUT[21] drives 64.74 fF at slow, 62.1 fF of it the wire to its
+  read register. The ECO stage picks SRAM outputs with the flow's capacitance check, which did not
+  report this pin.
+- Clock layers: 225 pieces of non-leaf clock wire on Metal2 and Metal3 beyond one global-routing cell
+  of a pin, up to 37.6 um (route-8: 254, up to 189.3 um). The long runs came from a global reroute
+  after the clock diodes and are gone; the rest are detours of the detailed router, which has no
+  layer range for a net (runs/clock-layers-1.rst). Two attempts are recorded.
+- Placed density: 107 squares of 20 um over 90% (route-8: 393), in the front stretch, after the
+  front guide was widened and tie cells shared; padded legalization reached 14 squares but cost
+  0.5 ns of setup after the clock tree and was dropped (runs/density-1.rst).
+- route-9 has not had a whole sign-off run yet, so DRC, IR drop and the other checks above stand on
+  route-8's.
 - Mutants 4, 8, 12 and 23 survive (26 of 30, the bar), and 4 of 20 in control logic (16 of 20). Each
   is listed with its line in runs/mutants-8.rst.
 - The block is about twice the requirements' estimate of 32,000 cells; the specification's planned
   size is the measured 62,847 (runs/synth-1.rst), and synthesis now counts 63,035.
-- No ECO stage: the misses above have not been worked on the routed database by a scripted ECO.
 - There is no release yet (see Release below).
 
-Closed: the specification and its three review tables (doc/design_review.rst); the reference model
-and the committed cases; the whole RTL at full size; nine unit benches and the skewed-synchronizer
-reset runs; the self-checking top bench; the four-state reset check; constraints for func and shift
-with the long-life view (late cell derate 1.05 x 1.04 = 1.092); the flow from synthesis to GDS with
-macros, pins, guides and the clock structure placed by query; a flow that times at sign-off's
-corners and parasitics; the power grid; eight scan chains; the clock trees with the double-width
-rule; shift-mode hold by pads between the clock trees; the floorplan and scan check; the hand-off
-views by `make handoff`, each read back; and, in route-8's whole run, setup, hold, recovery and
-removal at every corner in both modes, DRC, LVS, IR drop, equivalence, the rtl check, crossings, the
+Closed since route-8: insertion delay (3.119 ns to 2.495 ns with trunk repeaters about 1,000 um
+apart, runs/trunk-1.rst), slew (41 pins to none) and antennas (17 nets to none) by the ECO stage,
+which holds every other net as special wiring while it routes (runs/eco-2.rst), and the long clock
+runs on Metal3. Closed before: the specification and its review tables (doc/design_review.rst); the
+reference model and the committed cases; the whole RTL at full size; nine unit benches and the
+skewed-synchronizer reset runs; the self-checking top bench; the four-state reset check; constraints
+for func and shift with the long-life view (late cell derate 1.05 x 1.04 = 1.092); the flow from
+synthesis to GDS with macros, pins, guides and the clock structure placed by query; a flow that
+times at sign-off's corners and parasitics; the power grid; eight scan chains; the clock trees with
+the double-width rule; the floorplan and scan check; the hand-off views by `make handoff`, each read
+back; and, in route-8's whole run, DRC, LVS, IR drop, equivalence, the rtl check, crossings, the
 gate-level runs, coverage and the mutation check.
 
 ## Tools
