@@ -305,12 +305,9 @@ global_route -start_incremental
 
 set_max_transition 0.675 [current_design]
 set_max_transition -data_path 0.675 [all_clocks]
-set macro_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"]
-set_max_capacitance 0.0576 $macro_outputs
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_margin.rpt
 set_max_transition 0.75 [current_design]
 set_max_transition -data_path 0.75 [all_clocks]
-set_max_capacitance 0.064 $macro_outputs
 
 set drivers {}
 foreach line [split [exec cat $out/electrical_margin.rpt] \n] {
@@ -318,6 +315,18 @@ foreach line [split [exec cat $out/electrical_margin.rpt] \n] {
     set net [get_nets -of_objects [get_pins $name]]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
         lappend drivers [get_full_name $driver]
+    }
+}
+
+# SRAM outputs by their load
+# The capacitance check reports no SRAM output pin, not even with a limit
+# set on the pins, so route-9 kept A_DOUT[21] of u_cs1 at 64.74 fF against
+# 64 fF. Each SRAM output's net is measured directly, at the same margin.
+set scene [sta::find_scene slow]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne {} && [$net capacitance $scene max] > 57.6e-15} {
+        lappend drivers [get_full_name $pin]
     }
 }
 set drivers [lsort -unique $drivers]
