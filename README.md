@@ -26,8 +26,10 @@ guides and shared tie cells, global-route repair at wider margins, and the ECO s
 database. Its sign-off so far is `signoff run signoff/ble_capture.toml --only
 slack,electrical,antenna,routing,lvs,clocks` (route-9 in the table below); the checks it did not
 run (DRC, IR drop, equivalence, gate-level runs, crossings and the rest) are quoted from route-8's
-whole run, on the same RTL with the previous flow, and are marked so. Figures name the run that made
-them; runs/README.rst lists the runs and their commits.
+whole run, on the same RTL with the previous flow, and are marked so. Two flow changes after that
+commit answer route-9's two remaining sign-off misses, dont-touch shift hold pads and the ECO's choice
+of SRAM outputs by their load, and have not been through a whole run yet. Figures name the run that
+made them; runs/README.rst lists the runs and their commits.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
