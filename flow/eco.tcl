@@ -325,7 +325,8 @@ foreach line [split [exec cat $out/electrical_margin.rpt] \n] {
 set scene [sta::find_scene slow]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne {} && [$net capacitance $scene max] > 57.6e-15} {
+    if {$net in {{} NULL}} continue
+    if {[$net capacitance $scene max] > 57.6e-15} {
         lappend drivers [get_full_name $pin]
     }
 }
