@@ -359,3 +359,12 @@ that change do not compare.
      - 0
      - 0 router markers; whole sign-off run not finished when recorded
      - 63,035 cells synthesized; 0 slew pins, 1 SRAM load, 0 antenna nets, insertion 2.495 ns (runs/route-9.rst)
+   * - eco-3
+     - bf9a8c8
+     - ECO and final stage on route-9's routed database; sign-off checks electrical, slack, antenna, routing
+     - +0.019
+     - 0
+     - +0.012 func, -0.015 shift
+     - 0 (incremental)
+     - 0 router markers, no clock wire changed
+     - 39 driver buffers; 0 SRAM loads over 64 fF, 1 antenna net on the new buffer's net (runs/eco-3.rst)

@@ -1,0 +1,61 @@
+eco-3: SRAM outputs picked by their load
+========================================
+
+route-9's sign-off found u_demod.u_cs1.u_macro/A_DOUT[21] at 64.74 fF
+against its 64 fF. The ECO stage had not buffered it, because it picked
+SRAM outputs with the capacitance check at a 10% margin, and that check
+reports no SRAM output pin. On route-9's extraction, with the Liberty
+limit of 0.064 pF and again with ``set_max_capacitance 0.0576`` on the
+macro outputs, ``report_check_types -max_capacitance -violators`` listed
+nothing, while ``report_net`` gave the net 64.7 fF (2.6 fF of pin and
+62.1 fF of wire to its read register), as sign-off does.
+
+flow/eco.tcl (commits 9baeade and 69a32ca) now measures every SRAM output's
+net at slow with ``$net capacitance [sta::find_scene slow] max`` and buffers
+each one over 57.6 fF. The first try stopped at the write ports' open
+B_DOUT pins, which have no net.
+
+The stage, the final stage and
+``signoff run signoff/ble_capture.toml --only electrical,slack,antenna,routing,lvs -j 3``
+ran on a copy of route-9's detailed-routed database at commit 69a32ca,
+with 4 threads::
+
+    repair: 39 buffers at the drivers ... {u_demod.u_cs1.u_macro/A_DOUT[21]} ...
+    route: 22 of 2612 released signal nets rerouted
+    route: detailed routing markers 0
+    route: 0 of 3065 clock nets with other wires
+    after: antenna nets 1
+
+    FAIL  antenna      0 of 1 items passed, 75 s
+            fail nets: 1 nets break an antenna rule: u_demod.u_demod.rd_data_high[21] on Metal3 at u_demod.read_word[53]$_DFF_P_/D (ratio 254.97, at most 200.00)
+    FAIL  electrical   19 of 20 items passed, 385 s
+            fail pending/capacitance/*: nothing fails under the pending row ble_capture:electrical:capacitance/*: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-9
+     - eco-3
+   * - SRAM outputs over 64 fF (sign-off)
+     - 1 (64.74 fF)
+     - 0
+   * - Antenna nets (sign-off)
+     - 0
+     - 1 (ratio 255 on Metal3)
+   * - Shift hold, fast (ns)
+     - -0.0152
+     - -0.0152
+   * - Setup slow / func hold fast, the flow's extraction (ns)
+     - +0.019 / +0.012
+     - +0.019 / +0.012
+
+The load is gone, but the new buffer's net to the read register broke the
+antenna ratio once routed: the stage places its diodes before it routes,
+on the gates that were over the ratio before the edit, so a net that the
+edit itself creates is not covered. The stage needs a second round of
+diodes on what its own route leaves over the ratio. The shift hold miss is
+outside the ECO's reach as it stands (it repairs hold in func only) and is
+left to the dont-touch pads of the shift hold stage. LVS of this database
+had not finished when this was written. The DRC decks and the rest of a
+whole run were not run on it.
