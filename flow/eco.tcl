@@ -365,6 +365,35 @@ set pins [antenna_pins $out/antenna_before.rpt]
 add_diodes $pins
 note "edit: [llength $pins] antenna diodes"
 
+# Diodes on the buffers' nets
+# Those nets are routed after the diodes go in, so their ratio is unknown
+# here. In eco-3 the buffer at u_cs1's A_DOUT[21] left its net to the read
+# register at a ratio of 255 on Metal3. Every gate on a buffer's net that
+# spans more than 100 um gets a diode beside it.
+set span_limit [expr {100 * [$block getDbUnitsPerMicron]}]
+set gates {}
+for {set index 0} {$index < $buffer_count} {incr index} {
+    set buffer [$block findInst eco_buffer_$index]
+    if {$buffer eq "NULL"} continue
+    set net [[$buffer findITerm X] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $span_limit} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend gates [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+add_diodes $gates
+note "edit: [llength $gates] diodes on the buffers' nets"
+
 legalize_and_release
 
 # Fill cells
