@@ -56,6 +56,9 @@ on the gates that were over the ratio before the edit, so a net that the
 edit itself creates is not covered. The stage needs a second round of
 diodes on what its own route leaves over the ratio. The shift hold miss is
 outside the ECO's reach as it stands (it repairs hold in func only) and is
-left to the dont-touch pads of the shift hold stage. LVS of this database
-had not finished when this was written. The DRC decks and the rest of a
-whole run were not run on it.
+left to the dont-touch pads of the shift hold stage. routing (6 of 6) and
+LVS (12 of 12) pass, and slack is open only on that pending row::
+
+    SIGNOFF FAIL ble_capture (not signed off): 2 passed; failed: antenna, electrical; open: slack
+
+The DRC decks and the rest of a whole run were not run on this database.
