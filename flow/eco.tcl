@@ -372,9 +372,9 @@ note "edit: [llength $pins] antenna diodes"
 # spans more than 100 um gets a diode beside it.
 set span_limit [expr {100 * [$block getDbUnitsPerMicron]}]
 set gates {}
-for {set index 0} {$index < $buffer_count} {incr index} {
-    set buffer [$block findInst eco_buffer_$index]
-    if {$buffer eq "NULL"} continue
+# insert_buffer appends a number to the name that it is given.
+foreach buffer [$block getInsts] {
+    if {![string match eco_buffer_* [$buffer getName]]} continue
     set net [[$buffer findITerm X] getNet]
     set xs {}
     set ys {}
