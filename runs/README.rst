@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something is listed here, failed ones too. Each has a
-short record beside this file. signoff.csv holds the figures of route-8's
+short record beside this file. signoff.csv holds the figures of route-9's
 whole signoff run, written by ``signoff run --record``. Timing is at the
 slow corner in func mode with the long-life derates and the specification's
 uncertainty, with ideal clocks and placement parasitics up to the place
@@ -352,13 +352,13 @@ that change do not compare.
      - eco-1's 43 buffers and 18 diodes; 0 slew pins, 0 SRAM loads, 2 antenna nets (runs/eco-2.rst)
    * - route-9
      - bf9a8c8
-     - final stage and ECO; sign-off checks slack, electrical, antenna, routing, lvs, clocks
+     - whole sign-off run: SIGNOFF FAIL, 26 passed
      - +0.019
      - 0
      - +0.012 func, -0.015 shift
      - 0
-     - 0 router markers; whole sign-off run not finished when recorded
-     - 63,035 cells synthesized; 0 slew pins, 1 SRAM load, 0 antenna nets, insertion 2.495 ns (runs/route-9.rst)
+     - 0 router markers; DRC clean, LVS clean
+     - 63,035 cells synthesized, 1.57 mm2 routed; 0 slew pins, 1 SRAM load, 0 antenna nets, insertion 2.495 ns (runs/route-9.rst)
    * - eco-3
      - bf9a8c8
      - ECO and final stage on route-9's routed database; sign-off checks electrical, slack, antenna, routing

@@ -129,8 +129,8 @@ SRAM outputs at a 10% margin, did not report the pin, so it got no buffer.
 Own checks
 ----------
 
-Measured on the final database with the final stage's SPEF (sign-off's SPEF
-follows with the whole run):
+Measured on the final database with the final stage's SPEF, before the
+whole run ended (with sign-off's SPEF the figures are the same):
 
 * insertion delay and skew (flow/report_clock_skew.py): core_clk latest
   2.495 ns at slow (mean 2.399, earliest 2.161), skew 0.334 ns; 1.133 ns and
@@ -145,10 +145,62 @@ Hand-off: ``make handoff HANDOFF_RUN=route-9`` built every view from the
 final database and read each back. doc/integration_tables.rst is
 regenerated from it.
 
-Not yet run on route-9 when this was written: the DRC decks, IR drop,
-equivalence, the gate-level runs, crossings and the other checks of the
-whole run, and the scan shift simulation of the final database.
-
 Pictures: runs/route-9-units.png (cells by unit, clock trunk),
 runs/route-9-routed.png and runs/route-9-congestion.png (global route, no
 overflow).
+
+The whole run
+-------------
+
+``signoff run signoff/ble_capture.toml -j 8 --record`` (runs/signoff.csv),
+then tests/own_checks.sh, the same as ``make signoff`` with ``--record``,
+took 5,614 s for sign-off (the DRC decks 5,598 s) after the final stage and
+the views::
+
+    SIGNOFF FAIL ble_capture (not signed off): 26 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The three failures are those of the first part above, with the same
+figures. Everything else passed: lock, design, size, bench (80 Msps
+sustained), placement, structure, grid, coverage (95.9% of lines, 93.6% of
+branches), crossings, parasitics, corners, equiv, power (139.4 mW), exceptions,
+constrained, clocks, sdc, routing, macros, gatesim, ir, lvs (12 of 12),
+mutants (26 of 30, 16 of 20), rtl, drc and goals. DRC ran 862 KLayout rules
+with no marker (density is not checked by sign-off). IR drop is 0.11%
+(1.30 mV) on VDD and 0.12% (1.39 mV) on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-8
+     - route-9
+   * - slack
+     - met everywhere (shift hold +0.0007 ns)
+     - one shift hold endpoint at fast, -0.0152 ns
+   * - electrical
+     - 41 slew pins, 2 SRAM outputs
+     - 0 slew pins, 1 SRAM output (64.74 fF)
+   * - antenna
+     - 17 nets
+     - 0 nets
+   * - func setup, slow (ns)
+     - +0.0613
+     - +0.0188
+   * - func hold, fast (ns)
+     - +0.0287
+     - +0.0122
+   * - insertion delay at slow (ns)
+     - 3.119
+     - 2.495
+   * - IR drop VDD / VSS
+     - 0.14% / 0.12%
+     - 0.11% / 0.12%
+   * - cell area routed (mm2)
+     - 1.599
+     - 1.566
+
+Own checks (tests/own_checks.sh, with sign-off's parasitics): four-state,
+both 12-cycle benches, long-life view, floorplan and scan, the scan shift of
+all 8 chains and skew and insertion delay pass (the same insertion figures
+as above, 2.495 ns at slow); placed density (107 squares) and clock layers
+(225 pieces) fail.

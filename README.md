@@ -23,32 +23,31 @@ block, and doc/design_review.rst keeps the reviews of the plan and of its change
 the fixes of that change's second review and the unit reset stages kept apart; the first freeze was
 26d08a0). Run route-9 took it through the flow of commit 2deca6a: the new clock trunk, the front
 guides and shared tie cells, global-route repair at wider margins, and the ECO stage on the routed
-database. Its sign-off so far is `signoff run signoff/ble_capture.toml --only
-slack,electrical,antenna,routing,lvs,clocks` (route-9 in the table below); the checks it did not
-run (DRC, IR drop, equivalence, gate-level runs, crossings and the rest) are quoted from route-8's
-whole run, on the same RTL with the previous flow, and are marked so. Two flow changes after that
-commit answer route-9's two remaining sign-off misses, dont-touch shift hold pads and the ECO's choice
-of SRAM outputs by their load, and have not been through a whole run yet. Figures name the run that
-made them; runs/README.rst lists the runs and their commits.
+database. Its whole `signoff run signoff/ble_capture.toml -j 8 --record` in func and shift at the
+slow, typical and fast corners ended SIGNOFF FAIL with 26 checks passed, DRC and LVS among them, and
+three failed: slack on one shift hold endpoint (-0.015 ns at fast), electrical on one SRAM output
+(64.74 fF against 64 fF), and antenna only on its pending row, which no longer matched a net (removed
+since). Flow changes made after that commit answer the first two and have not been through a whole
+run yet. Figures name the run that made them; runs/README.rst lists the runs and their commits.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.019 ns at slow with maximum RC, +1.517 ns typical, +2.303 ns fast; the flow's own final report +0.019 ns | route-9, 2deca6a |
 | Hold, slow and fast | uncertainty 0.05 ns | func +0.058 / +0.036 / +0.012 ns (slow, typical, fast); shift +0.058 / +0.036 / **-0.015 ns** (one endpoint at fast) | route-9, 2deca6a |
 | Recovery and removal | met | recovery +3.37 ns (func, slow), removal +0.144 ns (shift, fast) | route-9, 2deca6a |
-| Scan shift | 25 MHz | shift setup +17.49 ns at slow; all 8 chains shift 3,304 cycles without a wrong bit (tests/scan/run.sh) | route-9 (setup), route-8 (chains), 1febdf7 |
-| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.334 ns at slow and 0.212 ns at fast; insertion delay 2.495 ns at slow (latest register, mean 2.399 ns), 1.133 ns at fast; smp_clk 2.362 ns, ring_clk 2.265 ns (flow/report_clock_skew.py on the final stage's extraction) | route-9, 2deca6a |
-| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | CI dry run of 4667f7e, bf9a8c8 |
+| Scan shift | 25 MHz | shift setup +17.49 ns at slow; all 8 chains shift 3,304 cycles without a wrong bit (tests/scan/run.sh) | route-9, 2deca6a |
+| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.334 ns at slow and 0.212 ns at fast; insertion delay 2.495 ns at slow (latest register, mean 2.399 ns), 1.133 ns at fast; smp_clk 2.362 ns, ring_clk 2.265 ns (tests/own_checks.sh with sign-off's parasitics) | route-9, 2deca6a |
+| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | route-9 sign-off bench, bf9a8c8 |
 | Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | make test, bf9a8c8 |
-| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,035 cells with the 10 macros after synthesis | route-9 (route-8's synthesis), bf9a8c8 |
+| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,035 cells with the 10 macros after synthesis; 1.57 mm2 of cells routed | route-9 (route-8's synthesis), 2deca6a |
 | Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.0% | route-9, 2deca6a |
 | Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew limit; **one SRAM output at 64.74 fF** over its 64 fF | route-9, 2deca6a |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes (no open or short); non-leaf clock nets on Metal4 and Metal5 but for **225 pieces** on Metal2 and Metal3, up to 37.6 um | route-9, 2deca6a |
 | Antenna ratio | the PDK's rules | no net over the ratio (29 after detailed routing, cleared by the ECO stage) | route-9, 2deca6a |
-| DRC, LVS | no violation | LVS clean (12 of 12) in route-9; DRC clean in route-8 (no marker in the PDK's deck or the six extra-rule decks), not yet run on route-9 | route-9 / route-8 |
-| Static IR drop | 3% per rail | 0.14% (1.70 mV) on VDD and 0.12% (1.49 mV) on VSS at 139 mW, fed at the 517 crossings of the chip's TopMetal2 straps | route-8, 1febdf7 |
-| Coverage | 90% of lines and branches | 95.9% of lines, 93.6% of branches (route-8); the check passes again in the CI dry run of 4667f7e | route-8, bf9a8c8 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 80.0% (16 of 20) | CI dry run of 4667f7e, bf9a8c8 |
+| DRC, LVS | no violation | DRC clean (0 markers from the 862 KLayout rules that sign-off runs; density not checked by sign-off); LVS clean (12 of 12) | route-9, 2deca6a |
+| Static IR drop | 3% per rail | 0.11% (1.30 mV) on VDD and 0.12% (1.39 mV) on VSS at 139.4 mW, fed at the 517 crossings of the chip's TopMetal2 straps | route-9, 2deca6a |
+| Coverage | 90% of lines and branches | 95.9% of lines, 93.6% of branches | route-9 sign-off, bf9a8c8 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 80.0% (16 of 20) | route-9 sign-off, bf9a8c8 |
 | Placed density (own check) | no 20 um square over 90% | **107 squares** over 90% | route-9, 2deca6a |
 
 Open, with the best figure and its cause (signoff/pending lists each):
@@ -69,8 +68,6 @@ Open, with the best figure and its cause (signoff/pending lists each):
 - Placed density: 107 squares of 20 um over 90% (route-8: 393), in the front stretch, after the
   front guide was widened and tie cells shared; padded legalization reached 14 squares but cost
   0.5 ns of setup after the clock tree and was dropped (runs/density-1.rst).
-- route-9 has not had a whole sign-off run yet, so DRC, IR drop and the other checks above stand on
-  route-8's.
 - Mutants 4, 8, 12 and 23 survive (26 of 30, the bar), and 4 of 20 in control logic (16 of 20). Each
   is listed with its line in runs/mutants-8.rst.
 - The block is about twice the requirements' estimate of 32,000 cells; the specification's planned
@@ -87,7 +84,7 @@ for func and shift with the long-life view (late cell derate 1.05 x 1.04 = 1.092
 synthesis to GDS with macros, pins, guides and the clock structure placed by query; a flow that
 times at sign-off's corners and parasitics; the power grid; eight scan chains; the clock trees with
 the double-width rule; the floorplan and scan check; the hand-off views by `make handoff`, each read
-back; and, in route-8's whole run, DRC, LVS, IR drop, equivalence, the rtl check, crossings, the
+back; and, in route-9's whole run, DRC, LVS, IR drop, equivalence, the rtl check, crossings, the
 gate-level runs, coverage and the mutation check.
 
 ## Tools
