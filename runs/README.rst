@@ -368,3 +368,12 @@ that change do not compare.
      - 0 (incremental)
      - 0 router markers, no clock wire changed
      - 39 driver buffers; 0 SRAM loads over 64 fF, 1 antenna net on the new buffer's net (runs/eco-3.rst)
+   * - eco-4
+     - bf9a8c8
+     - ECO and final stage on route-9's routed database; sign-off checks antenna, electrical
+     - +0.015
+     - 0
+     - +0.012 func
+     - 0 (incremental)
+     - 0 router markers, no clock wire changed
+     - 39 driver buffers, 59 diodes on their nets; 0 SRAM loads, 1 antenna net on a rerouted released net (runs/eco-3.rst)

@@ -62,3 +62,31 @@ LVS (12 of 12) pass, and slack is open only on that pending row::
     SIGNOFF FAIL ble_capture (not signed off): 2 passed; failed: antenna, electrical; open: slack
 
 The DRC decks and the rest of a whole run were not run on this database.
+
+eco-4: diodes on the buffers' nets
+----------------------------------
+
+flow/eco.tcl (commits b240f16 and 61abc7d) now also puts a diode beside
+every gate on a new buffer's net that spans more than 100 um. The first try
+placed none: insert_buffer appends a number to the buffer name it is given,
+so the stage finds the buffers by the name's prefix. The second ran the same
+way as eco-3, with ``--only antenna,electrical``::
+
+    repair: 39 buffers at the drivers ...
+    edit: 59 diodes on the buffers' nets
+    route: 27 of 2872 released signal nets rerouted
+    route: detailed routing markers 0
+    route: 0 of 3065 clock nets with other wires
+    after: setup WNS 0.015 ns, TNS 0.0 ns (slow), hold WNS 0.012 ns (fast)
+
+    FAIL  antenna      0 of 1 items passed, 90 s
+            fail nets: 1 nets break an antenna rule: net22760 on Metal3 at fanout22759/A (ratio 224.15, at most 200.00)
+    FAIL  electrical   19 of 20 items passed, 438 s
+            fail pending/capacitance/*: nothing fails under the pending row ble_capture:electrical:capacitance/*: remove the row
+
+The buffer's net into u_demod.read_word[53] is clean now, and the SRAM load
+stays cleared. One other net broke the ratio instead: net22760, a signal net
+released near the edit and rerouted by it, which had no diode since it was
+within the ratio before. A net that the ECO's route changes can always do
+this, so the stage needs a check of its own result and one more round of
+diodes on what is left, which it does not have yet.

@@ -59,8 +59,8 @@ Open, with the best figure and its cause (signoff/pending lists each):
 - SRAM load: u_demod.u_cs1.u_macro/A_DOUT[21] drives 64.74 fF at slow, 62.1 fF of it the wire to its
   read register. The ECO stage picked SRAM outputs with the flow's capacitance check, which does not
   report SRAM output pins. It now measures each output's net, which cleared the pin on route-9's
-  database but left the new buffer's net over the antenna ratio (runs/eco-3.rst), so the stage
-  needs a second round of diodes after its own route.
+  database. Its new buffer's net, and in a second try another net that the ECO rerouted, then broke
+  the antenna ratio (runs/eco-3.rst), so the stage needs a round of diodes after its own route.
 - Clock layers: 225 pieces of non-leaf clock wire on Metal2 and Metal3 beyond one global-routing cell
   of a pin, up to 37.6 um (route-8: 254, up to 189.3 um). The long runs came from a global reroute
   after the clock diodes and are gone; the rest are detours of the detailed router, which has no
