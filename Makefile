@@ -126,11 +126,12 @@ route: build/route/ble_capture.odb
 build/route/inputs.sha256: build/grt/ble_capture.odb flow/setup.tcl flow/route.tcl flow/hold_wires.tcl flow/route_trunk.tcl flow/route_signals.tcl $(PNR_SETUP) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(ROUTE_END_ITER) $(TRUNK_FIRST))
 
-# TRUNK_FIRST=1 routes the nets under the clock rule first and alone on
-# Metal4 and Metal5, then every other net around them, in two sessions (the
-# router keeps its layer range for the rest of a session). Not the default:
-# see flow/route_trunk.tcl.
-TRUNK_FIRST ?= 0
+# TRUNK_FIRST=1 (the default) routes the nets under the clock rule first
+# and alone on Metal4 and Metal5, then every other net around them, in two
+# sessions (the router keeps its layer range for the rest of a session).
+# TRUNK_FIRST=0 routes all nets in one session (flow/route.tcl), which left
+# 196 clock pieces below Metal4 in release-2 (runs/clock-layers-3.rst).
+TRUNK_FIRST ?= 1
 build/route/ble_capture.odb: build/route/inputs.sha256
 	rm -f build/route/ble_capture.odb
 ifeq ($(TRUNK_FIRST),1)
@@ -143,7 +144,7 @@ endif
 # ECO on the routed database
 eco: build/eco/ble_capture.odb
 
-build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/eco_names.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/hold_wires.tcl flow/eco.tcl flow/eco_antenna.tcl flow/eco_route.tcl flow/scale_spef.py $(SDC) $(PNR_SETUP) FORCE
+build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/eco_names.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/hold_wires.tcl flow/eco.tcl flow/eco_antenna.tcl flow/eco_route.tcl flow/eco_antenna_check.tcl flow/scale_spef.py $(SDC) $(PNR_SETUP) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(ROUTE_END_ITER))
 
 # The edit and its route, then up to two diode rounds while the route's own
@@ -151,10 +152,11 @@ build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/eco_nam
 # database and antenna report of round N-1, so a failed round leaves no
 # build/eco/ble_capture.odb behind.
 build/eco/ble_capture.odb: build/eco/inputs.sha256
-	rm -f build/eco/ble_capture.odb build/eco/antenna_stop build/eco/round*.odb
+	rm -f build/eco/ble_capture.odb build/eco/antenna_stop build/eco/round*.odb build/eco/antenna_after.count build/eco/antenna_after.rpt
 	$(OPENROAD_RUN) -log build/eco/extract.log flow/eco_extract.tcl
 	$(OPENROAD_RUN) -log build/eco/openroad.log flow/eco.tcl
 	$(OPENROAD_RUN) -log build/eco/route.log flow/eco_route.tcl
+	$(OPENROAD_RUN) -log build/eco/antenna_check.log flow/eco_antenna_check.tcl
 	set -e; for round in 2 3; do \
 	  test "$$(cat build/eco/antenna_after.count)" != 0 || break; \
 	  mv build/eco/ble_capture.odb build/eco/round$$((round - 1)).odb; \
@@ -162,6 +164,7 @@ build/eco/ble_capture.odb: build/eco/inputs.sha256
 	  ECO_ROUND=$$round $(OPENROAD_RUN) -log build/eco/antenna_$$round.log flow/eco_antenna.tcl; \
 	  test ! -f build/eco/antenna_stop || break; \
 	  $(OPENROAD_RUN) -log build/eco/route_$$round.log flow/eco_route.tcl; \
+	  $(OPENROAD_RUN) -log build/eco/antenna_check_$$round.log flow/eco_antenna_check.tcl; \
 	done
 
 # Final database, GDS and checks of the routed design

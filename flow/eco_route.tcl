@@ -240,11 +240,6 @@ set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene fast min]]
 note [format "after: setup WNS %.3f ns, TNS %.1f ns (slow), hold WNS %.3f ns (fast)" $setup $tns $hold]
 note "after: slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-set antenna_nets [check_antennas -report_file $out/antenna_after.rpt]
-note "after: antenna nets $antenna_nets"
-set count_stream [open $out/antenna_after.count w]
-puts $count_stream $antenna_nets
-close $count_stream
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_after.rpt
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 > $out/timing_after.rpt
 report_checks -path_delay min -scenes fast -digits 3 >> $out/timing_after.rpt

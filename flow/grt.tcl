@@ -42,7 +42,94 @@ if {$diode_master eq "NULL"} {
 }
 set diode_span [expr {100 * [$block getDbUnitsPerMicron]}]
 set diode_width [$diode_master getWidth]
+
+# Free sites for the diodes
+# A diode set down beside its pin on an occupied site was moved away by
+# the legalizer when its neighbours were firm tree cells: in release-2
+# clock_diode_37 stood 10.6 um from the SRAM clock pad it protects, the
+# router joined the two only through Metal4 and the pad's gate broke the
+# ratio (252.79 against 200) in sign-off; 99 of 2,109 diodes ended over
+# 8 um from their pins. Each diode therefore takes the site nearest its
+# pin that no firm cell, macro halo or blockage holds, in the cell's own
+# row or the rows above and below, and is made firm before the legalizer
+# runs, which moves the movable cells off it instead.
+set rows_at {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_base [tcl::mathfunc::min {*}[dict keys $rows_at]]
+set taken {}
+proc take {x0 y0 x1 y1} {
+    global rows_at row_height row_base taken
+    set first [expr {$row_base + (($y0 - $row_base) / $row_height) * $row_height}]
+    for {set y $first} {$y < $y1} {incr y $row_height} {
+        if {$y + $row_height > $y0 && [dict exists $rows_at $y]} {
+            dict lappend taken $y [list $x0 $x1]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} continue
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+        take [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+            [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
+    } else {
+        take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc free_site {x_goal y_cell reach} {
+    global rows_at row_height taken diode_width
+    set best {}
+    foreach dy [list 0 $row_height -$row_height] {
+        set y [expr {$y_cell + $dy}]
+        if {![dict exists $rows_at $y]} continue
+        set near {}
+        if {[dict exists $taken $y]} {
+            foreach span [dict get $taken $y] {
+                lassign $span a b
+                if {$b > $x_goal - $reach - $diode_width && $a < $x_goal + $reach + $diode_width} {
+                    lappend near $span
+                }
+            }
+        }
+        foreach row [dict get $rows_at $y] {
+            lassign $row r0 r1 orient site
+            set base [expr {$r0 + int(round(double($x_goal - $r0) / $site)) * $site}]
+            for {set step 0} {$step * $site <= $reach} {incr step} {
+                foreach x [list [expr {$base + $step * $site}] [expr {$base - $step * $site}]] {
+                    if {$x < $r0 || $x + $diode_width > $r1} continue
+                    set clear 1
+                    foreach span $near {
+                        lassign $span a b
+                        if {$x < $b && $x + $diode_width > $a} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {!$clear} continue
+                    set cost [expr {abs($x - $x_goal) + abs($dy)}]
+                    if {$best eq {} || $cost < [lindex $best 0]} {
+                        set best [list $cost $x $y $orient]
+                    }
+                    break
+                }
+                if {$best ne {} && [lindex $best 0] <= $step * $site + abs($dy)} break
+            }
+        }
+    }
+    return $best
+}
+
 set diodes {}
+set diode_pins {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue
     set xs {}
@@ -64,10 +151,20 @@ foreach net [$block getNets] {
         } else {
             set x [expr {[$cell xMin] - $diode_width}]
         }
-        $diode setLocation $x [$cell yMin]
-        $diode setPlacementStatus PLACED
+        set spot [free_site $x [$cell yMin] [expr {20 * [$block getDbUnitsPerMicron]}]]
+        if {$spot ne {}} {
+            lassign $spot cost x y orient
+            $diode setOrient $orient
+            $diode setLocation $x $y
+            take $x $y [expr {$x + $diode_width}] [expr {$y + $row_height}]
+            $diode setPlacementStatus FIRM
+        } else {
+            $diode setLocation $x [$cell yMin]
+            $diode setPlacementStatus PLACED
+        }
         [$diode findITerm A] connect $net
         lappend diodes $diode
+        lappend diode_pins $iterm
     }
 }
 global_connect
@@ -75,7 +172,20 @@ detailed_placement
 foreach diode $diodes {
     $diode setPlacementStatus FIRM
 }
-puts "clock trunk diodes: [llength $diodes]"
+# Distance of each diode from the pin it protects, after legalization
+set diode_far {}
+set diode_farthest 0.0
+foreach diode $diodes iterm $diode_pins {
+    set a [[$diode findITerm A] getBBox]
+    set b [$iterm getBBox]
+    set gap [expr {(abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) + abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax]))) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set diode_farthest [expr {max($diode_farthest, $gap)}]
+    if {$gap > 8.0} {
+        lappend diode_far [format "%s %.1f" [[$iterm getInst] getName] $gap]
+    }
+}
+puts [format "clock trunk diodes: %d, farthest %.1f um from its pin, %d over 8 um %s" [llength $diodes] $diode_farthest [llength $diode_far] [lrange $diode_far 0 9]]
+
 
 # The database is written even with overflow, so that the congestion map can
 # be read. The route stage refuses to start from it.
@@ -193,7 +303,7 @@ puts $stream "after global routing: $timing_before"
 puts $stream "after repair:         $timing_after"
 puts $stream "overflow $overflow_first after the first pass, $overflow after repair"
 puts $stream "overflow $overflow"
-puts $stream "clock trunk diodes: [llength $diodes]"
+puts $stream [format "clock trunk diodes: %d, farthest %.1f um from its pin, %d over 8 um %s" [llength $diodes] $diode_farthest [llength $diode_far] [lrange $diode_far 0 9]]
 puts $stream "clock guides on Metal2 and Metal3 away from pins: $stray_guides on [llength $stray_nets] nets"
 close $stream
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -1,11 +1,15 @@
 # Fill and detailed routing of ble_capture, trunk first: the first of two
 # sessions (flow/route_signals.tcl is the second), run instead of
-# flow/route.tcl when make is given TRUNK_FIRST=1
+# flow/route.tcl when make is given TRUNK_FIRST=1, the default
 #
-# Not the default: on route-9's global route it left no trunk wire below
-# Metal4, but one trunk gate over the antenna ratio on Metal4 (339 against
-# 200), whose diode the router joined only through Metal5, and the ECO
-# stage adds no diode to a clock net (runs/clock-layers-2.rst).
+# On release-2's global route it left no clock wire of a net above the
+# leaf buffers away from a pin below Metal4, where the one-session route
+# left 196 pieces (runs/clock-layers-3.rst). On route-9's and release-2's
+# global routes it left one trunk gate over the antenna ratio on Metal4
+# (339 and 257.73 against 200). In release-2 that gate's diode had been
+# moved 10.6 um off by the legalizer and the router joined the two only
+# above Metal4; the global-route stage now sets each diode firm on a free
+# site beside its pin (flow/grt.tcl).
 
 source flow/setup.tcl
 set out build/route
