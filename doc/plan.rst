@@ -1535,6 +1535,24 @@ need, as derived in `SRAM timing`_.
 smp_clk and ring_clk are local trees at the west end, with their pins on
 Metal5 at twice the minimum width as well.
 
+The nets under the clock rule are routed first, in a detailed-routing
+session of their own that is limited to Metal4 and Metal5, and every other
+net is then routed around them in a second session. The router keeps the
+layer range of its first call for the rest of a session, and a single
+session for all nets left 196 pieces of non-leaf clock wire on Metal2 and
+Metal3 (release-2). The own clock-layer check accepts wire below Metal4
+only within one global-routing cell of a pin of its net, which covers the
+via stack and the short jog at a buffer or gate pin.
+
+The antenna check before detailed routing counts the double-width wire at
+the default width, so it misses the gates on the trunk. Every input on a
+clock-rule net that spans more than 100 um therefore gets a diode before
+global routing. The diode is set firm on the free site nearest its pin
+before legalization, which moves ordinary cells out of its way, so that the
+router can join the two below Metal4. In release-2 a diode left to the
+legalizer ended 10.6 um from an SRAM clock pad, and that gate broke the
+ratio on Metal4.
+
 The targets are a skew of 0.6 ns and an insertion delay of 3.0 ns on
 core_clk, counted over the registers and macro clock pins by the project's
 own script, and a maximum transition of 0.35 ns on every clock net.
@@ -1623,6 +1641,9 @@ longer than 100 um gets a diode. The route changes nets that no check saw
 before it (the buffers' nets and signal nets released near the edit), so
 the stage checks antennas on its own result and, while a net is reported,
 runs up to two more rounds of diodes and route (flow/eco_antenna.tcl).
+Each antenna check runs on a fresh read of the database, as sign-off runs
+it. Run after the extraction in the route's own session, the check missed
+a net at 200.27 against 200 that sign-off then reported (release-2).
 
 The functional constraints leave scan_en and test_mode free in the flow, so
 the repairs also see the scan paths. Shift mode is timed in a session of
