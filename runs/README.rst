@@ -422,3 +422,12 @@ that change do not compare.
      - 0
      - 0 router markers
      - clock-layer check PASS once the ECO held the trunk at the rule's spacing; antenna 1 clock net (257.73), as in release-2 (runs/clock-layers-3.rst)
+   * - release-3
+     - bf9a8c8
+     - release 1.0: ``make signoff`` from a clean clone of ea94990 (trunk-first route, firm trunk diodes, fresh ECO antenna check)
+     - +0.146 (sign-off +0.1457)
+     - 0
+     - +0.014 (sign-off, func and shift, fast)
+     - 0
+     - 0 router markers; 7 of 8 DRC decks clean, extra0 still running at 23:15
+     - 27 checks PASS, none FAIL; drc, goals, faults, record not yet reported; own checks by hand: placed_density FAIL (147 squares), clock_layers PASS (runs/release-3.rst)
