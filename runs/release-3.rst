@@ -11,10 +11,10 @@ HOME, only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, and the default of
         PYTHON_EXE=$PYTHON_EXE bash -c 'cd release_3 && make signoff'
 
 It started at 18:02 UTC on 2026-12-21. The flow to the GDS took 2 h 48 min
-(to 20:50) and the views 7 min; the signoff command started at 20:57. At 23:15, when
-this record was written, one of its eight DRC decks (extra0, started at
-21:11) was still running, so the run had no verdict yet and ``make
-signoff`` had not reached its own-check pass. Two CI dry runs (14 and
+(to 20:50) and the views 7 min; the signoff command ran from 20:57 to 23:31 and gave
+SIGNOFF PASS, and the own checks followed. ``make signoff`` ended at 23:37
+with an error, because the own placed-density check failed: 5 h 35 min in
+all. Two CI dry runs (14 and
 12 min) shared the machine, one during synthesis and placement and one
 while the DRC decks ran, and the hand-off target and the own checks ran
 by hand beside the signoff command (below); nothing else ran.
@@ -100,20 +100,27 @@ Flow
 Sign-off
 --------
 
-Reported by 23:15: PASS lock, design, size, bench (80 Msps sustained),
-placement, structure, grid, antenna, crossings, coverage, equiv,
-parasitics, electrical (19 of 19), slack (42 of 42), corners, macros,
-exceptions, constrained, clocks, sdc, power, routing (6 of 6), gatesim,
-ir, lvs (12 of 12), mutants (26 of 30, 16 of 20, the same survivors as in
-release-2), rtl; N/A rebuilt, frozen. None failed. Not yet reported: drc,
-goals, faults and record. Seven of the eight DRC decks had ended with no
-violation (back, front, wells, extra1 to extra5); extra0 had run for 2 h
-(route-9's whole DRC took 93 min).
+The signoff command's last lines::
 
-The record check compares with runs/signoff.csv, which holds route-9's
-figures. The router's wire count of release-3 (5,299,481 um) is 2.8% under
-the file's wire length (5,450,110 um), so record may fail on it; the file
-is to be renewed from release-3.
+    PASS  drc          3 of 3 items passed, 9246 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ble_capture: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+PASS lock, design, size, bench (80 Msps sustained), placement, structure,
+grid, antenna, crossings, coverage (95.9% of lines, 93.6% of branches),
+equiv, parasitics, electrical (19 of 19), slack (42 of 42), corners,
+macros, exceptions, constrained, clocks, sdc, power (138.9 mW), routing
+(6 of 6), gatesim, ir, lvs (12 of 12), mutants (26 of 30, 16 of 20, the
+same survivors as in release-2), rtl, drc (862 KLayout rules, 0
+violations), goals, record; N/A frozen, rebuilt, levels, faults. The DRC
+decks took 2 h 34 min, against 93 min for route-9's. Sign-off counts
+5,459,455 um of wire (the router 5,299,481 um), within 2% of
+runs/signoff.csv, so the record check passed against route-9's figures.
 
 The antenna check passes, where release-2 had two nets: the SRAM clock
 pad's diode now stands in the row above the pad, and the ECO's own check

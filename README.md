@@ -21,11 +21,9 @@ block, and doc/design_review.rst keeps the reviews of the plan and of its change
 
 **Not signed off.** Release 1.0 is commit ea94990 (see Release below): the RTL frozen at bf9a8c8
 and the flow through the ECO stage on the routed database. Its `make signoff` from a clean
-checkout, run release-3, had not ended when this was written, because one of its eight DRC decks
-was still running: 27 of the signoff command's checks had passed and none had failed, 2 had
-nothing to judge, the other seven decks had found no violation, and drc, goals, faults and record
-had not reported. The own checks, run by hand on the same database, all pass but placed density.
-Every figure below is from release-3 unless its row names another run; runs/README.rst lists the
+checkout, run release-3, ended with **SIGNOFF PASS** from the signoff command (30 checks passed, 4
+had nothing to judge), and its own checks all passed but placed density, so `make signoff` failed
+on that one script. Every figure below is from release-3 unless its row names another run; runs/README.rst lists the
 runs and their commits.
 
 | Target | Specification | Measured | Run, commit |
@@ -42,9 +40,9 @@ runs and their commits.
 | Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew or load limit (electrical, 19 of 19) | release-3, ea94990 |
 | Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes (6 of 6); every non-leaf clock net on Metal4 and Metal5 under the double-width rule, no wire of them below Metal4 (own check) | release-3, ea94990 |
 | Antenna ratio | the PDK's rules | no net over the ratio (antenna check PASS) | release-3, ea94990 |
-| DRC, LVS | no violation | **DRC not finished**: seven of the eight decks found no violation, the eighth (extra0) had run 2 h when this was written (route-9: 0 violations from the 862 KLayout rules); LVS clean (12 of 12) | release-3, ea94990 |
+| DRC, LVS | no violation | DRC clean (0 violations from the 862 KLayout rules, the SRAM macros checked as the kit's black boxes); LVS clean (12 of 12) | release-3, ea94990 |
 | Static IR drop | 3% per rail | 0.10% (1.20 mV) on VDD and on VSS at 139 mW, fed at the 517 crossings of the chip's TopMetal2 straps | release-3, ea94990 |
-| Coverage | 90% of lines and branches | coverage check PASS (3 of 3); the percentages come with the whole run's report (route-9: 95.9% of lines, 93.6% of branches, same RTL and bench) | release-3 sign-off, bf9a8c8 |
+| Coverage | 90% of lines and branches | 95.9% of lines, 93.6% of branches | release-3 sign-off, bf9a8c8 |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 80.0% (16 of 20) | release-3 sign-off, bf9a8c8 |
 | Placed density (own check) | no 20 um square over 90% | **147 squares** over 90% | release-3, ea94990 |
 
@@ -55,12 +53,6 @@ Open, with the best figure and its cause (signoff/pending lists each):
   in runs/density-1.rst: the front guide takes three quarters of the tag column, tie cells are
   shared, and padded legalization reached 14 squares but cost 0.5 ns of setup after the clock tree
   and was dropped.
-- DRC: one deck of release-3's DRC had not finished when this was written, so the release has no
-  complete DRC result yet; the other seven decks were clean, and route-9's layout was clean.
-- The record check compares the run's main figures with runs/signoff.csv, which still holds
-  route-9's. Release-3's router reports 5,299,481 um of wire, 2.8% under the file's 5,450,110 um,
-  over the 2% that the check allows, so record can be expected to fail if sign-off counts wire as
-  the router does; the file is to be renewed from release-3 with `signoff run --record`.
 - Mutants 4, 8, 12 and 23 survive (26 of 30, the bar), and 4 of 20 in control logic (16 of 20). Each
   is listed with its line in runs/mutants-8.rst.
 - The block is about twice the requirements' estimate of 32,000 cells; the specification's planned
@@ -71,7 +63,7 @@ Open, with the best figure and its cause (signoff/pending lists each):
 
 Closed in release-3: the antenna ratio (the clock-trunk diodes are set firm beside their pins, and
 the ECO checks antennas on a fresh read of the database, as sign-off does) and the clock layers
-(the clock nets are routed first, alone on Metal4 and Metal5). Closed in
+(the clock nets are routed first, alone on Metal4 and Metal5), and DRC on a whole run. Closed in
 release-2: shift hold, the SRAM output load, and the grid and IR checks. Closed before: insertion
 delay with trunk repeaters about 1,000 um apart (runs/trunk-1.rst), slew by the ECO stage; the
 specification and its review tables (doc/design_review.rst); the reference model and the committed
@@ -120,10 +112,9 @@ The design is flat, so the timing that `signoff` reports is its flat timing.
 Release 1.0 is commit ea94990. `make signoff` ran once from a clean clone of it, with an empty HOME
 and the default of 8 threads, as run release-3 (runs/release-3.rst), from 18:02 UTC on 2026-12-21:
 the flow to the GDS took 2 h 48 min and the views 7 min, and the signoff command ran from 20:57 to
-beyond 23:15 UTC, when one of its eight DRC decks was still running and this was written; so
-`make signoff` has no verdict yet and its own-check pass has not run (run by hand on the same
-database at 23:04: seven PASS, placed_density FAIL). By then 27 checks had passed, 2 had nothing to
-judge and none had failed.
+23:31 UTC (its DRC decks took 2 h 34 min) and gave SIGNOFF PASS: 30 checks passed, and frozen,
+rebuilt, levels and faults had nothing to judge. The own checks followed: seven PASS and
+placed_density FAIL, so `make signoff` ended at 23:37 with an error, after 5 h 35 min in all.
 `signoff run signoff/ble_capture.toml --release` was not run, because an item is open: the block is
 **not signed off**. The open items are listed under Status above. The same clone built the
 hand-off views with `make -o build/final/ble_capture.gds handoff HANDOFF_RUN=release-3` (13 min,
