@@ -119,6 +119,33 @@ module regfile (
 
   assign lt_inject_parity = cfg_lrec_parity_inject;
 
+  // Link-table result stage
+  // The matcher stands about 2 mm east of here. Its result lands in these registers with
+  // no logic in front, so the wire gets a whole cycle, and the sequencer uses it one cycle
+  // later. The matcher's done pulse lasts one cycle and its result may change right after,
+  // so the data is taken every cycle beside the pulse and not under its enable.
+  logic         table_done;
+  logic [31:0]  table_tag;
+  logic         table_valid_way;
+  logic [111:0] table_data;
+  logic         table_parity_err;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_done       <= 1'b0;
+      table_tag        <= '0;
+      table_valid_way  <= 1'b0;
+      table_data       <= '0;
+      table_parity_err <= 1'b0;
+    end else begin
+      table_done       <= lt_done;
+      table_tag        <= lt_rtag;
+      table_valid_way  <= lt_rvalid_way;
+      table_data       <= lt_rdata;
+      table_parity_err <= lt_rparity_err;
+    end
+  end
+
   // Access sequencer
 
   logic [2:0]  core_state;
@@ -256,7 +283,7 @@ module regfile (
           if (!ring_live) begin
             abandoned <= 1'b1;
           end
-          if (lt_done) begin
+          if (table_done) begin
             lt_req     <= 1'b0;
             core_state <= CORE_IDLE;
             if (!abandoned && ring_live) begin
@@ -279,7 +306,7 @@ module regfile (
     if (core_state == CORE_EXECUTE && !table_start) begin
       rsp_status <= (command_write ? known_write : known_read) ? STATUS_OK : STATUS_UNKNOWN;
       rsp_rdata  <= read_value;
-    end else if (core_state == CORE_TABLE && lt_done && !abandoned && ring_live) begin
+    end else if (core_state == CORE_TABLE && table_done && !abandoned && ring_live) begin
       rsp_status <= STATUS_OK;
       rsp_rdata  <= 32'd0;
     end
@@ -322,10 +349,10 @@ module regfile (
           end
         endcase
       end
-      if (core_state == CORE_TABLE && lt_done && table_read) begin
-        lt_wtag        <= lt_rtag;
-        lt_wdata       <= lt_rdata;
-        lt_status_word <= {lt_rparity_err, lt_rvalid_way};
+      if (core_state == CORE_TABLE && table_done && table_read) begin
+        lt_wtag        <= table_tag;
+        lt_wdata       <= table_data;
+        lt_status_word <= {table_parity_err, table_valid_way};
       end
     end
   end
