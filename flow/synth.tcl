@@ -48,7 +48,30 @@ foreach expand {%co2 %x2} {
     }
 }
 splitnets
+sort
+
+# Unit ports
+# submod numbers the ports that it makes from unnamed wires in the order of
+# the wires' addresses in memory, which changes from run to run and with the
+# checkout's path, and ABC then meets its inputs in another order (45 cells
+# apart between two builds of one commit). Those wires get names first, in
+# sorted order. The list is split on line ends, since a Tcl list would read
+# the backslash in a flattened name as an escape.
+set links {}
+foreach unit $units {
+    set found [tee -q -s result.string select -list ble_capture/a:submod=$unit %x ble_capture/w:* %i \
+        ble_capture/c:* ble_capture/a:submod=$unit %d %x ble_capture/w:* %i %i ble_capture/w:\$* %i]
+    lappend links {*}[split [string trim $found] \n]
+}
+yosys cd ble_capture
+set index 0
+foreach name [lsort -unique $links] {
+    yosys rename [regsub {^ble_capture/} $name {}] \\unit_link_[incr index]
+}
+yosys cd
+puts "unit links named: $index"
 submod
+sort
 
 synth -top ble_capture -noabc -run coarse: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
@@ -57,6 +80,7 @@ opt_clean -purge
 # Name every flip-flop after the bit that it drives, so that equivalence and
 # crossing reports carry the RTL names.
 splitnets
+sort
 yosys rename -wire {t:$_*DFF*}
 opt -purge
 
@@ -119,6 +143,7 @@ foreach unit $units {
 }
 yosys cd
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
