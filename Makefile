@@ -13,7 +13,7 @@ export THREADS
 RTL_FILES := $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
 export RTL_FILES
 
-SETUP_ALL := build/setup/kit.tcl build/setup/kit.json build/setup/long_life.sdc build/setup/clock_ndr.tcl build/setup/layer_rc.tcl
+SETUP_ALL := build/setup/kit.tcl build/setup/kit.json build/setup/long_life.sdc build/setup/clock_ndr.tcl build/setup/layer_rc.tcl build/setup/layer_rc_typical.tcl
 SETUP := build/setup/kit.tcl build/setup/kit.json build/setup/long_life.sdc
 PNR_SETUP := $(SETUP) build/setup/layer_rc.tcl
 SDC := constraints/ble_capture_func.sdc constraints/ble_capture_shift.sdc
@@ -75,8 +75,13 @@ build/pdn/ble_capture.odb: build/pdn/inputs.sha256
 # Global placement
 global: build/global/ble_capture.odb
 
+# PADDED_LEGALIZATION=1 keeps the placer's padding in the legalization of
+# the global and place stages (runs/density-2.rst).
+PADDED_LEGALIZATION ?= 0
+export PADDED_LEGALIZATION
+
 build/global/inputs.sha256: build/pdn/ble_capture.odb flow/setup.tcl flow/global.tcl flow/scan_stitch.tcl $(SDC) $(PNR_SETUP) FORCE
-	$(call stamp,$(OPENROAD_VERSION) $(THREADS))
+	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(PADDED_LEGALIZATION))
 
 build/global/ble_capture.odb: build/global/inputs.sha256
 	$(OPENROAD_RUN) -log build/global/openroad.log flow/global.tcl
@@ -85,7 +90,7 @@ build/global/ble_capture.odb: build/global/inputs.sha256
 place: build/place/ble_capture.odb
 
 build/place/inputs.sha256: build/global/ble_capture.odb flow/setup.tcl flow/place.tcl $(SDC) $(PNR_SETUP) FORCE
-	$(call stamp,$(OPENROAD_VERSION) $(THREADS))
+	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(PADDED_LEGALIZATION))
 
 build/place/ble_capture.odb: build/place/inputs.sha256
 	$(OPENROAD_RUN) -log build/place/openroad.log flow/place.tcl
@@ -95,11 +100,16 @@ build/place/ble_capture.odb: build/place/inputs.sha256
 # Clock trees
 cts: build/cts/ble_capture.odb
 
-build/cts/inputs.sha256: build/place/ble_capture.odb flow/setup.tcl flow/cts.tcl flow/rebuffer_chains.tcl build/setup/clock_ndr.tcl $(SDC) $(PNR_SETUP) FORCE
+build/cts/inputs.sha256: build/place/ble_capture.odb flow/setup.tcl flow/cts.tcl flow/rebuffer_chains.tcl flow/report_clock_slew.tcl build/setup/clock_ndr.tcl build/setup/layer_rc_typical.tcl $(SDC) $(PNR_SETUP) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(THREADS))
+
+# The clock-pin slew at typical, which sign-off holds to 150 ps, is reported
+# after the tree, after routing and after the ECO, and fails the ECO's.
+CLOCK_SLEW = DATABASE=$(1) SPEF=$(2) REPORT=$(3) FAIL_AT=$(4) $(OPENROAD_RUN) -log $(basename $(3)).log flow/report_clock_slew.tcl
 
 build/cts/ble_capture.odb: build/cts/inputs.sha256
 	$(OPENROAD_RUN) -log build/cts/openroad.log flow/cts.tcl
+	$(call CLOCK_SLEW,$@,,build/cts/clock_slew.rpt,)
 
 # Hold repair in scan shift
 hold: build/hold/ble_capture.odb
@@ -144,7 +154,7 @@ endif
 # ECO on the routed database
 eco: build/eco/ble_capture.odb
 
-build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/eco_names.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/hold_wires.tcl flow/eco.tcl flow/eco_antenna.tcl flow/eco_route.tcl flow/eco_antenna_check.tcl flow/scale_spef.py $(SDC) $(PNR_SETUP) FORCE
+build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/report_clock_slew.tcl build/setup/layer_rc_typical.tcl flow/eco_names.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/hold_wires.tcl flow/eco.tcl flow/eco_antenna.tcl flow/eco_route.tcl flow/eco_antenna_check.tcl flow/scale_spef.py $(SDC) $(PNR_SETUP) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(ROUTE_END_ITER))
 
 # The edit and its route, then up to two diode rounds while the route's own
@@ -154,6 +164,7 @@ build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/eco_nam
 build/eco/ble_capture.odb: build/eco/inputs.sha256
 	rm -f build/eco/ble_capture.odb build/eco/antenna_stop build/eco/round*.odb build/eco/antenna_after.count build/eco/antenna_after.rpt
 	$(OPENROAD_RUN) -log build/eco/extract.log flow/eco_extract.tcl
+	$(call CLOCK_SLEW,build/route/ble_capture.odb,build/eco/before.spef,build/eco/clock_slew_route.rpt,)
 	$(OPENROAD_RUN) -log build/eco/openroad.log flow/eco.tcl
 	$(OPENROAD_RUN) -log build/eco/route.log flow/eco_route.tcl
 	$(OPENROAD_RUN) -log build/eco/antenna_check.log flow/eco_antenna_check.tcl
@@ -166,6 +177,7 @@ build/eco/ble_capture.odb: build/eco/inputs.sha256
 	  $(OPENROAD_RUN) -log build/eco/route_$$round.log flow/eco_route.tcl; \
 	  $(OPENROAD_RUN) -log build/eco/antenna_check_$$round.log flow/eco_antenna_check.tcl; \
 	done
+	$(call CLOCK_SLEW,build/eco/ble_capture.odb,build/eco/after.spef,build/eco/clock_slew.rpt,0.150)
 
 # Final database, GDS and checks of the routed design
 final: build/final/ble_capture.gds

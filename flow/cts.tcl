@@ -520,6 +520,86 @@ foreach name $spine_nets {
     incr bypassed
 }
 
+# Registers on branch nets
+# The tree builder now and then hangs a register straight on a branch net,
+# beside the buffers that the net feeds. In release-3 a lane register of
+# dft40 stood so at the end of a 560 um branch (86 ps at typical), and in a
+# rebuild of the same commit one reached 167 ps, over sign-off's 150 ps. Each
+# such register moves to the nearest leaf net of its own tree that has room
+# under the fanout limit of 8, and so gets the leaf stage of its neighbours.
+proc tree_cell {inst} {
+    return [string match clkbuf_* [$inst getName]]
+}
+proc tree_root {net} {
+    while {[string match clknet_* [$net getName]]} {
+        set up {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set up [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$up eq {} || $up eq "NULL"} break
+        set net $up
+    }
+    return [$net getName]
+}
+set leaf_nets [dict create]
+set branch_registers {}
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set buffers 0
+    set registers {}
+    set loads 0
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        incr loads
+        if {[tree_cell [$iterm getInst]]} {
+            incr buffers
+        } elseif {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$driver eq {}} continue
+    if {!$buffers} {
+        dict lappend leaf_nets [tree_root $net] [list $net $driver $loads]
+    } elseif {[llength $registers]} {
+        foreach iterm $registers {
+            lappend branch_registers [list $iterm $net [tree_root $net]]
+        }
+    }
+}
+set rehung 0
+foreach entry $branch_registers {
+    lassign $entry iterm net root
+    if {![dict exists $leaf_nets $root]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set best {}
+    set best_distance {}
+    set candidates [dict get $leaf_nets $root]
+    for {set index 0} {$index < [llength $candidates]} {incr index} {
+        lassign [lindex $candidates $index] leaf driver loads
+        if {$loads >= 8} continue
+        lassign [$driver getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    if {$best eq {}} continue
+    lassign [lindex $candidates $best] leaf driver loads
+    $iterm disconnect
+    $iterm connect $leaf
+    lset candidates $best 2 [expr {$loads + 1}]
+    dict set leaf_nets $root $candidates
+    incr rehung
+}
+puts "registers moved from branch nets to leaf nets: $rehung of [llength $branch_registers]"
+
 legalize
 
 # Balance
@@ -832,6 +912,53 @@ if {[sta::time_sta_ui [sta::worst_slack_scene fast min]] < 0.0} {
 check_placement -verbose
 estimate_parasitics -placement
 
+# Leaf slew
+# Sign-off holds every clock pin to 150 ps at typical, and release-3's clock
+# pins read 0.65 of their slow slew at typical. A leaf driver whose pins
+# reach 200 ps at slow (about 130 ps at typical) is sized up to buf_8. A
+# clock gate can't be, and is only counted.
+set leaf_slew_target 0.200
+proc clock_pins_over {target} {
+    set over {}
+    foreach net [sta::find_all_clk_nets] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} continue
+            set port [$pin liberty_port]
+            if {![[$inst getMaster] isBlock] && ($port eq "NULL" || ![get_property $port is_register_clock])} continue
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > $target} {
+                lappend over [list $iterm $slew]
+            }
+        }
+    }
+    return $over
+}
+set resized {}
+foreach entry [clock_pins_over $leaf_slew_target] {
+    set net [[lindex $entry 0] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_buf_2 sg13g2_buf_4}} {
+            lappend resized [[$iterm getInst] getName]
+        }
+    }
+}
+set resized [lsort -unique $resized]
+foreach name $resized {
+    replace_cell $name sg13g2_buf_8
+    [$block findInst $name] setPlacementStatus PLACED
+}
+if {[llength $resized]} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+set leaf_over [clock_pins_over $leaf_slew_target]
+set leaf_report [format "leaf slew target %.0f ps at slow: %d drivers sized up, %d clock pins still over" \
+    [expr {$leaf_slew_target * 1000}] [llength $resized] [llength $leaf_over]]
+puts $leaf_report
+
 # Clock net rule
 # Every clock net without a register clock pin is above the leaf buffers. It
 # gets the double-width rule, and the router keeps it on Metal4 and Metal5.
@@ -865,6 +992,8 @@ foreach line $balance_report {
     puts $report $line
 }
 puts $report "hand-placed buffers: $buffer_count"
+puts $report "registers moved from branch nets to leaf nets: $rehung of [llength $branch_registers]"
+puts $report $leaf_report
 puts $report "nets under the clock rule $rule_name: $trunk_nets"
 close $report
 puts [exec cat $out/tree.rpt]

@@ -245,6 +245,15 @@ dict for {square ties} $ties_by_square {
 }
 puts "tie cells: $ties_before, [expr {$ties_before - $ties_removed}] after sharing"
 
+# Padded legalization
+# With PADDED_LEGALIZATION set, legalization keeps the placer's padding of
+# one site on either side, here and in the place stage, so that cells are
+# not set edge to edge where a density bin overflowed (runs/density-2.rst).
+set padded [expr {[info exists ::env(PADDED_LEGALIZATION)] && $::env(PADDED_LEGALIZATION)}]
+if {$padded} {
+    set_placement_padding -global -left 1 -right 1
+}
+
 # Scan chains, stitched by location
 source flow/scan_stitch.tcl
 

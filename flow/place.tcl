@@ -17,6 +17,10 @@ set_dont_use {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 # Every port gets a buffer of its own next to the pin, so that the port
 # nets stay short.
 buffer_ports -inputs -outputs
+set padded [expr {[info exists ::env(PADDED_LEGALIZATION)] && $::env(PADDED_LEGALIZATION)}]
+if {$padded} {
+    set_placement_padding -global -left 1 -right 1
+}
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
@@ -31,6 +35,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 # Supplies of every placed cell
