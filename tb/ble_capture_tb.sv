@@ -609,9 +609,14 @@ module ble_capture_tb;
 
   // A ring reset that cuts an LT read leaves the core waiting for the link table, and the first
   // access after the reset must still be answered once the table is free. The data packets of
-  // learn_remap come in groups of three, whose follow-ups run back to back from about 2.9 us
-  // after the group's frame, for up to 190 cycles each. One LT read per group is timed into
-  // them, swept over 2 us. A read that waited comes back a few ring cycles late.
+  // learn_remap come in groups of two or three, whose follow-ups run back to back from about
+  // 2.9 us after the group's frame, for up to 190 cycles each. One LT read per group is timed
+  // into them, swept over 2 us. A read that waited comes back a few ring cycles late.
+  //
+  // The ring also fills the four ways of set 0 before the case and sets AGE_TICK to 1 ms. The
+  // case's CONNECT_IND for set 0 ends more than 1 ms after the reset, so at least one ageing
+  // scan has passed, but no way can be older than two ticks. Its insert must be dropped and
+  // the four ways must read back as written.
   task automatic learn_remap_ring_resets();
     longint groups [$];
     int latencies [$];
@@ -619,10 +624,31 @@ module ble_capture_tb;
     int waited = 0;
     longint start_cycle;
     realtime when;
+    int adjust [CounterCount] = '{default: 0};
+    logic [31:0] crowded;
+    int removed;
+    logic [31:0] tag;
+    logic [111:0] record;
+    logic [31:0] status;
 
     reset_all();
+    host.write(RegAgeTick, 32'd1);
+    for (int way = 0; way < 4; way++) begin
+      lt_write(way, way_address(way), way_pattern(way));
+    end
     prepare_case("learn_remap");
     sink.set_ready(70, seed);
+
+    // The link of set 0 is never inserted, so its data packets are plain misses
+    crowded = connect_address_in_set(0);
+    removed = sink.forbid(crowded);
+    if (crowded == 32'h0 || removed == 0) begin
+      fail("learn_remap has no CONNECT_IND with data packets in set 0");
+    end
+    adjust[InsDrop] = 1;
+    adjust[Insert] = -1;
+    adjust[RecSent] = -removed;
+    adjust[DetCount] = -removed;
     foreach (sink.expected[k]) begin
       if (!sink.expected[k].head[27] && !(sink.expected[k].frame inside {groups})) begin
         groups.push_back(sink.expected[k].frame);
@@ -653,7 +679,15 @@ module ble_capture_tb;
         end
       end
     join
-    conclude_case(1'b1);
+    conclude_case(1'b1, 1'b0, adjust);
+
+    for (int way = 0; way < 4; way++) begin
+      lt_read(way, tag, record, status);
+      if (tag != way_address(way) || record != way_pattern(way) || status != 32'h1) begin
+        fail($sformatf("way %0d of the full set 0 reads tag %08h status %0h, written %08h", way, tag, status,
+                       way_address(way)));
+      end
+    end
 
     shortest = latencies.min()[0];
     foreach (latencies[n]) begin
@@ -665,6 +699,24 @@ module ble_capture_tb;
       fail("no read after a ring reset met the link table still busy with the LT read before it");
     end
   endtask
+
+  // Access address that the first expected CONNECT_IND in a set carries in LLData (PDU bytes
+  // 14 to 17), or 0 if none
+  function automatic logic [31:0] connect_address_in_set(int set);
+    logic [31:0] address;
+    int first;
+    foreach (sink.expected[k]) begin
+      first = sink.expected[k].first;
+      if (sink.expected[k].head[27] && sink.expected[k].head[7:0] == 8'd34
+          && sink.expected_words[first + 3][3:0] == 4'h5) begin
+        address = {sink.expected_words[first + 7][15:0], sink.expected_words[first + 6][31:16]};
+        if ((address[5:0] ^ address[11:6]) == 6'(set)) begin
+          return address;
+        end
+      end
+    end
+    return 32'h0;
+  endfunction
 
   // Quarter-symbol timing offsets, weak packets inside a near full-scale one, and a tone just
   // short of half a turn per symbol that must decode as ones
