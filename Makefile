@@ -75,9 +75,9 @@ build/pdn/ble_capture.odb: build/pdn/inputs.sha256
 # Global placement
 global: build/global/ble_capture.odb
 
-# PADDED_LEGALIZATION=1 keeps the placer's padding in the legalization of
-# the global and place stages (runs/density-2.rst).
-PADDED_LEGALIZATION ?= 0
+# Legalization in the global and place stages keeps the placer's padding
+# (runs/density-2.rst); PADDED_LEGALIZATION=0 leaves it out.
+PADDED_LEGALIZATION ?= 1
 export PADDED_LEGALIZATION
 
 build/global/inputs.sha256: build/pdn/ble_capture.odb flow/setup.tcl flow/global.tcl flow/scan_stitch.tcl $(SDC) $(PNR_SETUP) FORCE

@@ -892,26 +892,6 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 
-# Setup and hold repair
-# Setup repair works on the worst path of each group only, as in placement.
-# Repair buffers are legalized without holding the logic, because holding
-# it pushed the hold buffers of the full matcher channel 60 um aside. Hold
-# gets a second round where legalization has made it negative again.
-repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 100
-source flow/rebuffer_chains.tcl
-remove_rebuffer_chains
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-estimate_parasitics -placement
-if {[sta::time_sta_ui [sta::worst_slack_scene fast min]] < 0.0} {
-    repair_timing -hold -hold_margin 0.03
-    detailed_placement
-}
-check_placement -verbose
-estimate_parasitics -placement
-
 # Leaf slew
 # Sign-off holds every clock pin to 150 ps at typical, and release-3's clock
 # pins read 0.65 of their slow slew at typical. A leaf driver whose pins
@@ -954,10 +934,98 @@ if {[llength $resized]} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# A leaf net that is long even behind a buf_8 gives its far sinks to a new
+# buf_8 beside them, fed from the same net as the leaf driver, so that they
+# keep the number of stages of their neighbours. The tree builder had
+# clustered dft40 lane registers 700 um apart onto one leaf (212 ps at
+# typical on the placement estimate).
+set split_distance [dbu 100.0]
+set splits 0
+for {set round 0} {$round < 3} {incr round} {
+    set split_nets [lsort -unique [lmap entry [clock_pins_over $leaf_slew_target] { [lindex $entry 0] getNet }]]
+    set round_splits 0
+    foreach net $split_nets {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || [[$driver getMaster] getName] ne "sg13g2_buf_8"} continue
+        set feed [[$driver findITerm A] getNet]
+        if {[llength [$feed getITerms]] > 8} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $split_distance} {
+                lappend far $iterm
+            }
+        }
+        # Far sinks within 100 um of a group's first sink share its buffer
+        set groups {}
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            set joined 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index 0] seed_x seed_y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $split_distance} {
+                    lset groups $index 1 [concat [lindex $groups $index 1] [list $iterm]]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list [list $x $y] [list $iterm]]
+            }
+        }
+        foreach group $groups {
+            if {[llength [$feed getITerms]] > 8} break
+            set members [lindex $group 1]
+            set xs [lmap iterm $members { lindex [[$iterm getInst] getLocation] 0 }]
+            set ys [lmap iterm $members { lindex [[$iterm getInst] getLocation] 1 }]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set output [add_buffer clkbuf_split_[incr splits] sg13g2_buf_8 [um $x] [um $y] $feed]
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr round_splits
+        }
+    }
+    if {!$round_splits} break
+    legalize
+    estimate_parasitics -placement
+}
 set leaf_over [clock_pins_over $leaf_slew_target]
-set leaf_report [format "leaf slew target %.0f ps at slow: %d drivers sized up, %d clock pins still over" \
-    [expr {$leaf_slew_target * 1000}] [llength $resized] [llength $leaf_over]]
+set leaf_report [format "leaf slew target %.0f ps at slow: %d drivers sized up, %d far leaves split, %d clock pins still over" \
+    [expr {$leaf_slew_target * 1000}] [llength $resized] $splits [llength $leaf_over]]
 puts $leaf_report
+
+# Setup and hold repair
+# Setup repair works on the worst path of each group only, as in placement.
+# Repair buffers are legalized without holding the logic, because holding
+# it pushed the hold buffers of the full matcher channel 60 um aside. Hold
+# gets a second round where legalization has made it negative again.
+repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 100
+source flow/rebuffer_chains.tcl
+if {[remove_rebuffer_chains]} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 0 -max_passes 100
+}
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+estimate_parasitics -placement
+if {[sta::time_sta_ui [sta::worst_slack_scene fast min]] < 0.0} {
+    repair_timing -hold -hold_margin 0.03
+    detailed_placement
+}
+check_placement -verbose
+estimate_parasitics -placement
 
 # Clock net rule
 # Every clock net without a register clock pin is above the leaf buffers. It

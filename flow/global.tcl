@@ -61,6 +61,7 @@ foreach region [$block getRegions] {
 # by demod and the lookup, and the tag data registers under its west half
 # would otherwise be pulled into the lookup's guide.
 set read_register_group [dict create]
+set read_register_pin [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -80,6 +81,7 @@ foreach inst [$block getInsts] {
             if {$pin_group ne ""} {
                 dict set read_register_group [$sink getInst] $pin_group
             }
+            dict set read_register_pin [$sink getInst] [list $pin_x [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]]
         }
     }
 }
@@ -193,6 +195,29 @@ foreach group [dict values $groups] {
     odb::dbGroup_destroy $group
 }
 
+# Read registers near their pins
+# Inside its guide the placer pulls a read register toward the logic that
+# it feeds. In release-3 the channel-state read registers stood up to
+# 1,081 um from their SRAM pins, and their read paths, which are left about
+# 1.5 ns after the macro's clock-to-output, lost 1 ns to wire buffers. A
+# register fed straight from a macro output that stands further than 100 um
+# from its pin in x or y is pulled in to 100 um, and legalization settles
+# it. Put right at the pins, the registers filled the rows along the halos
+# (90 squares of 20 um over 90% cell density against 25).
+set leash [expr {100 * [$block getDbUnitsPerMicron]}]
+set pulled 0
+dict for {inst source} $read_register_pin {
+    lassign $source pin_x pin_y
+    lassign [$inst getLocation] x y
+    set new_x [expr {max($pin_x - $leash, min($pin_x + $leash, $x))}]
+    set new_y [expr {max($pin_y - $leash, min($pin_y + $leash, $y))}]
+    if {$new_x != $x || $new_y != $y} {
+        $inst setLocation $new_x $new_y
+        incr pulled
+    }
+}
+puts "read registers pulled to within 100 um of their macro pins: $pulled of [dict size $read_register_pin]"
+
 # Shared tie cells
 # Flops without a reset are the reset scan flop with RESET_B tied high, and
 # the floorplan's tie repair gives every tied pin a tie cell of its own:
@@ -246,9 +271,10 @@ dict for {square ties} $ties_by_square {
 puts "tie cells: $ties_before, [expr {$ties_before - $ties_removed}] after sharing"
 
 # Padded legalization
-# With PADDED_LEGALIZATION set, legalization keeps the placer's padding of
-# one site on either side, here and in the place stage, so that cells are
-# not set edge to edge where a density bin overflowed (runs/density-2.rst).
+# With PADDED_LEGALIZATION set (the default), legalization keeps the
+# placer's padding of one site on either side, here and in the place stage,
+# so that cells are not set edge to edge where a density bin overflowed
+# (runs/density-2.rst).
 set padded [expr {[info exists ::env(PADDED_LEGALIZATION)] && $::env(PADDED_LEGALIZATION)}]
 if {$padded} {
     set_placement_padding -global -left 1 -right 1

@@ -232,9 +232,16 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 global_route -start_incremental
 repair_design -slew_margin 45 -cap_margin 45
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100
+# Chains that the repair left are taken out and the repair runs once more.
+# Taken out alone, 88 of them turned the repair's +0.032 ns into -0.468 ns
+# on the placement of runs/setup-1.rst.
 source flow/rebuffer_chains.tcl
-remove_rebuffer_chains
-repair_timing -hold -hold_margin 0.1
+if {[remove_rebuffer_chains]} {
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100
+}
+# Hold repair keeps 0.1 ns of the setup margin. With none kept, its buffers
+# took the second repair's +0.200 ns down to +0.006 ns (runs/setup-1.rst).
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/congestion_repair.rpt
