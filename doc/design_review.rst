@@ -464,3 +464,30 @@ in the RTL, the benches and the plan. No target was eased.
        request, each detection's lookup timed to the response register and
        failed above 12. It measured 8 cycles for 59 detections. A local
        matcher with one more response stage failed it.
+
+Review of the link-table result stage
+-------------------------------------
+
+After release 1.0 the register file took the link matcher's link-table
+result into registers beside it and acts on it one cycle later (commit
+25961cb, runs/setup-1.rst). One reviewer who had no part in the change read
+the requirements, the interface and the plan's register-ring and reset
+sections and the change itself, and worked these cases through the RTL
+cycle by cycle: a ring write and a ring read of one way; the matcher taking
+an insert in the cycle of its done pulse, so that its result changes right
+after it; lt_req held high one cycle longer against the matcher's
+rising-edge detection; three table commands back to back; a ring reset
+with the done pulse from four cycles before to four cycles after ring_up
+falls; and a core reset in each cycle from four before the pulse to four
+after it. The review found no fault. In every case the way read back as
+written, each rising edge of lt_req gave one operation, and a late
+acknowledge was never taken as an answer, since the ring node follows the
+acknowledge toggle while it is out of reset and idle.
+
+The cases are kept as tb/unit/table_path_tb.sv, the register file and the
+real matcher driven from the ring side, which tests/run_units.sh runs with
+the other unit benches. The existing benches could not see the stage: the
+stand-in matcher of tb/unit/ring_tb.sv holds its result after the pulse.
+On a copy of the register file that loads LT_TAG and LT_DATA from the live
+result instead of the stage, the new bench failed four times, in the case
+of the insert behind the read.

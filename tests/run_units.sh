@@ -16,7 +16,7 @@ models=(
   "$sram"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
   "$sram"/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 )
-benches=(frontend_tb demod_tb lookup_path_tb csa_unit_tb link_matcher_tb conn_learner_tb record_builder_tb ring_tb)
+benches=(frontend_tb demod_tb lookup_path_tb csa_unit_tb link_matcher_tb conn_learner_tb record_builder_tb ring_tb table_path_tb)
 if [ $# -gt 0 ]; then
   benches=("$@")
 fi
