@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import dataclasses
 import sys
 from pathlib import Path
 
@@ -917,19 +918,38 @@ RESET_BURST_PERIOD = 90
 
 def case_reset_burst():
     case = Case("reset_burst", 29)
-    case.flags |= FLAG_BURSTS
+    case.flags |= FLAG_LINKS | FLAG_BURSTS
+
+    # Links on the even channels, all with one record, so that the ring can write them
+    # again between two bursts with LT_DATA0 to LT_DATA3 sent only once
+    shared = case.new_link(0)
+    used_sets = {link_table.set_index(shared.access_address)}
+    links = {0: shared}
+    for channel in range(2, 37, 2):
+        address = ble.random_access_address(case.rng, lambda address: link_table.set_index(address) not in used_sets)
+        used_sets.add(link_table.set_index(address))
+        links[channel] = dataclasses.replace(shared, access_address=address)
+    case.links = list(links.values())
+
     for burst in range(RESET_BURSTS):
+        start = 20 * US + burst * RESET_BURST_PERIOD * US
         for channel in range(37):
-            address = ble.random_access_address(case.rng)
-            packet = case.add(20 * US + burst * RESET_BURST_PERIOD * US, channel, address, ble.data_pdu(),
-                              int(case.rng.integers(0, 1 << 24)), f"burst {burst} ch{channel}")
+            name = f"burst {burst} ch{channel}"
+            if channel in links:
+                packet = case.add_data(start, links[channel], channel, ble.data_pdu(), name)
+            else:
+                address = ble.random_access_address(case.rng)
+                packet = case.add(start, channel, address, ble.data_pdu(), int(case.rng.integers(0, 1 << 24)), name)
         case.bursts.append(packet.aa_end)
     case.total = max(packet.end for packet in case.packets) + 20 * US
     case.notes.append(
         f"{RESET_BURSTS} bursts, {RESET_BURST_PERIOD} us apart, of 37 empty data PDUs that start together "
-        "on channels 0 to 36, each with its own access address and no installed link. The access "
-        "addresses of a burst end in the same sample, so their candidates come to their lookups in "
-        "one frame, on consecutive cycles. Every lookup misses, and no record is expected.")
+        f"on channels 0 to 36. The packets on the even channels belong to {len(links)} installed links, "
+        "one per channel, which share one record (that of the link on channel 0) and appear again in "
+        "every burst. The odd channels carry a new access address with no link in each burst. The "
+        "access addresses of a burst end in the same sample, so the candidates of the linked packets "
+        "commit in one frame, on consecutive cycles, two symbols after their detection. The expected "
+        "records assume that no reset cuts the bursts.")
     return case
 
 

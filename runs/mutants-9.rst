@@ -28,9 +28,10 @@ The survivors are the eight of mutants-8::
      'end else if (scan_pending) begin' stuck at 1 in 'end else if (ins_req)
      begin', in the logic of u_match.operation
 
-Only the top-level bench changed in this round. Survivor 111 is now caught
-by +test=learn, and 108 cannot change any output. The others are described
-under `What is left`_.
+Only the top-level bench and the reset_burst case changed in this round.
+Survivor 111 is now caught by +test=learn, 12 by +test=resets +domain=core,
+and 108 cannot change any output. The others are described under `What is
+left`_.
 
 Ageing scan of set 0
 --------------------
@@ -115,11 +116,6 @@ What is left
 * 4 and 8 change one LSB of a DFT product and of a 5-point term in some
   frames. As mutants-6 measured, such an error lies far below the rounding
   of the 8-bit samples, and no case can rely on it.
-* 12 keeps the DFT out of the core reset. As mutants-7 found, it shows only
-  as a commit that meets the tag clear after a short core reset. That needs
-  links for the addresses of a reset_burst burst, and the case gives the
-  bench no such addresses, since its packets use random addresses with no
-  link. The case generator would have to write them.
 * 23 lets the FIFO write the sample that smp_capture registered one edge
   before RUN began. The stream is then that of a FIFO whose flush ended one
   smp_clk cycle sooner. The interface gives the flush only as about 330 ns,
@@ -185,5 +181,95 @@ of the same commit and the new bench one after the other, gave 37.6 s and
 stay near 35 s, and the spread comes from the load.
 
 Gatesim was not run with the new bench, and the unit benches were not run
-again, since neither they nor the RTL changed. No survivor over all modules
-was caught, so that draw still meets its bar of 26 with no margin.
+again, since neither they nor the RTL changed. The learn run caught no
+survivor over all modules, so that draw still met its bar of 26 with no
+margin until the change below.
+
+DFT running through a core reset
+--------------------------------
+
+Survivor 12 removes the reset of u_rst_dft.released, so the DFT keeps
+running through a core reset. As mutants-7 found, it shows only as a commit
+that meets the tag clear after a short core reset. The demodulator leaves
+reset together with the other units and takes the passes of two cycles
+before its clear of the channel state begins. With the fault, the DFT is
+still sending the frame that the reset met, so these two passes, on
+adjacent channels, read the old channel state. When one of them is the
+second wait pass of a candidate, its commit meets the clearing of the tag
+valid bits and is counted in DET_DROP. The short resets of the core resets
+run already require DET_DROP to read 0, but no reset_burst packet had a
+link, so none of them became a candidate after 9df3a03.
+
+The case generator now gives the packets on the even channels of reset_burst
+19 links, which come back with the same access addresses in every burst. The
+odd channels keep a new address without a link in each burst. The links
+share one record, that of the link on channel 0, so the bench sends LT_DATA0
+to LT_DATA3 once and then three ring writes per link. Links on every other
+channel are enough, because the two passes after a reset are on adjacent
+channels. All 37 would take about 95 us of ring writes, and only about 85 us
+are left between the DET_DROP read after a reset and the access addresses of
+the next burst. The case was generated again. It keeps its length, and the
+model now expects 228 records and 204 hop misses, as if no reset cut the
+bursts.
+
+The core resets run installs the links again after each short reset and
+fails if they are not in before the next burst's access addresses end. At
+each reset it treats the records of the packets already on the air as lost,
+as the interface gives for a core reset. install_links_body leaves out
+LT_DATA0 to LT_DATA3 when a record equals the one written just before it.
+Only reset_burst has such links, so the other runs send the same ring
+writes as before. A reinstall takes 51 us and ends about 33 us before the
+next burst's access addresses.
+
+On a copy of the RTL outside the repository, where the reset stage of the
+DFT has no reset, the core resets run failed in bursts 5 to 11, first with
+this line::
+
+   BENCH FAIL resets: DET_DROP reads 1 after a short core reset in burst 5
+     (at 1822.194 us)
+
+The check's own run of mutant 12 failed with the same seven lines. Each
+reset falls at the same place in the frame grid that the reset before it
+restarted, while the burst moves 58 ns earlier against that grid from one
+burst to the next. From burst 5 on, the commits of the burst therefore fall
+in the frame that the reset meets. On the design, channels 0 and 2 of
+those bursts commit before the reset, the reset cuts their packets, and no
+record leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Bench of 6747b69
+     - New bench and case
+   * - All modules
+     - 26 of 30 (86.7 %)
+     - 27 of 30 (90.0 %)
+   * - Control logic
+     - 17 of 20 (85.0 %)
+     - 17 of 20 (85.0 %)
+   * - Lines
+     - 97.129 % (2,402 of 2,473)
+     - 97.129 % (2,402 of 2,473)
+   * - Branches
+     - 94.981 % (984 of 1,036)
+     - 94.981 % (984 of 1,036)
+
+The whole check (design, bench, mutants and coverage) passes, and the
+survivors are now 4, 8 and 23 over all modules and 103, 105 and 108 in
+control logic::
+
+   PASS  all      90 % (at least 85), 27 of 30 caught (1 others proved
+                  equivalent, 2 set aside)
+   PASS  control  85 % (at least 70), 17 of 20 caught (2 others proved
+                  equivalent)
+
+The reinstalls run while the case plays, so the simulated time of the core
+resets run stays at 2 ms. The check gave 47 s for the twelve runs at a load
+of about 8. Two pairs of bench checks on clean exports of 6747b69, one with
+the bench and case of that commit and one with the new ones, gave 44 s for
+the old and 49 s for the new, then 47 s and 48 s. The core resets run took
+3.4 s and 4.1 s of CPU, then 4.5 s and 4.3 s. The change therefore costs no
+time that the load lets us measure, and the runs stay where they were.
+Gatesim and the unit benches were not run.

@@ -304,12 +304,16 @@ module ble_capture_tb;
     return record;
   endfunction
 
-  task automatic lt_write_body(input int index, input logic [31:0] tag, input logic [111:0] record);
+  // With same_data set, LT_DATA0 to LT_DATA3 still hold the record of the previous write
+  task automatic lt_write_body(input int index, input logic [31:0] tag, input logic [111:0] record,
+                               input bit same_data = 1'b0);
     host.write(RegLtIndex, 32'(index));
-    host.write(RegLtData0, record[31:0]);
-    host.write(RegLtData0 + 16'd1, record[63:32]);
-    host.write(RegLtData0 + 16'd2, record[95:64]);
-    host.write(RegLtData0 + 16'd3, {16'h0000, record[111:96]});
+    if (!same_data) begin
+      host.write(RegLtData0, record[31:0]);
+      host.write(RegLtData0 + 16'd1, record[63:32]);
+      host.write(RegLtData0 + 16'd2, record[95:64]);
+      host.write(RegLtData0 + 16'd3, {16'h0000, record[111:96]});
+    end
     host.write(RegLtTag, tag);
     host.write(RegLtCmd, LtWrite);
   endtask
@@ -359,9 +363,11 @@ module ble_capture_tb;
   endtask
 
   // With early set, a CSA #1 link on all channels goes in one event before its first packet,
-  // so that packet lands on the channel of e+1 and the link advances
+  // so that packet lands on the channel of e+1 and the link advances. A record equal to the
+  // one written before it is not sent again, which saves four of seven ring writes.
   task automatic install_links_body(input longint frame_offset, input bit early = 1'b0);
     logic [111:0] record;
+    logic [111:0] previous;
     int base;
     int channel;
     int hop;
@@ -378,7 +384,8 @@ module ble_capture_tb;
         record[103:98] = 6'(channel);
         advanced[k] = 1'b1;
       end
-      lt_write_body(link_table[base + 7], link_table[base], record);
+      lt_write_body(link_table[base + 7], link_table[base], record, k > 0 && record == previous);
+      previous = record;
       sink.install(link_table[base], link_table[base + 7]);
     end
   endtask
@@ -953,17 +960,19 @@ module ble_capture_tb;
   endtask
 
   // Short core resets, each while the DFT sends the frame in which the candidates of one
-  // reset_burst burst come to their lookups. The DFT must drop that frame with the rest of the
-  // core. A pass that reached the demodulator after the reset would still hold a candidate of
-  // the old channel state, and its lookup would meet the clearing of the tag valid bits and be
-  // counted in DET_DROP. In a run without resets the lookups of a burst leave 3.28 to 3.54 us
-  // after its last access-address bit. The sample grid moves with every restart, so the resets
-  // are swept over 700 ns around that frame.
-  localparam realtime BurstLookupDelay = 3290.0;
+  // reset_burst burst commit. The DFT must drop that frame with the rest of the core. A pass
+  // that reached the demodulator after the reset would still hold a candidate of the old
+  // channel state, and its commit would meet the clearing of the tag valid bits and be counted
+  // in DET_DROP. Only linked packets wait as candidates, so the links go in again after each
+  // reset, before the next burst. The commits of a burst leave 3.2 to 3.9 us after its last
+  // access-address bit, channel 0 first. The frame moves with every restart of the sample grid,
+  // so the resets are swept over 700 ns around it.
+  localparam realtime BurstCommitDelay = 3290.0;
 
   task automatic short_core_resets();
     logic [31:0] bursts [17];
     logic [31:0] drops;
+    longint offset;
     realtime when;
     int count;
 
@@ -976,6 +985,9 @@ module ble_capture_tb;
       fail("reset_burst: bursts.hex missing or short");
       return;
     end
+    if (link_count == 0) begin
+      fail("reset_burst has no links");
+    end
     sink.set_ready(100, seed);
 
     fork
@@ -983,10 +995,11 @@ module ble_capture_tb;
       begin
         wait_position(1);
         for (int burst = 0; burst < count; burst++) begin
-          when = source.start_time + realtime'(bursts[burst + 1]) * 12.5 + BurstLookupDelay - 350.0
+          when = source.start_time + realtime'(bursts[burst + 1]) * 12.5 + BurstCommitDelay - 350.0
                  + 700.0 * burst / count;
           #(when - $realtime);
           core_rst_n = 1'b0;
+          sink.lose_unsent(source.frame_now());
           sink.note_core_reset();
           counters_before = '{default: 0};
           control = CtrlDefault;
@@ -998,6 +1011,15 @@ module ble_capture_tb;
           host.read(RegSmpLost + 16'(DetDrop), drops);
           if (drops != 0) begin
             fail($sformatf("DET_DROP reads %0d after a short core reset in burst %0d", drops, burst));
+          end
+
+          // The reset emptied the link table
+          if (burst + 1 < count) begin
+            frame_offset(offset);
+            install_links(offset);
+            if ($realtime > source.start_time + realtime'(bursts[burst + 2]) * 12.5) begin
+              fail($sformatf("the links went in again after the access addresses of burst %0d", burst + 1));
+            end
           end
         end
       end
