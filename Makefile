@@ -154,8 +154,13 @@ endif
 # ECO on the routed database
 eco: build/eco/ble_capture.odb
 
+# ECO_SETUP_MARGIN (ns) repairs setup on the extracted parasitics up to that
+# margin; 0 repairs only failing paths.
+ECO_SETUP_MARGIN ?= 0.0
+export ECO_SETUP_MARGIN
+
 build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/report_clock_slew.tcl build/setup/layer_rc_typical.tcl flow/eco_names.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/hold_wires.tcl flow/eco.tcl flow/eco_antenna.tcl flow/eco_route.tcl flow/eco_antenna_check.tcl flow/scale_spef.py $(SDC) $(PNR_SETUP) FORCE
-	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(ROUTE_END_ITER))
+	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(ROUTE_END_ITER) $(ECO_SETUP_MARGIN))
 
 # The edit and its route, then up to two diode rounds while the route's own
 # antenna check reports a net (flow/eco_antenna.tcl). Round N keeps the

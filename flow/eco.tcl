@@ -144,9 +144,12 @@ note "repair: [electrical_summary]"
 # Timing after the repair
 # The read paths of the SRAMs have little setup slack, so a buffer at an
 # SRAM output can cost setup there.
-if {[sta::worst_slack_scene slow max] < 0} {
-    repair_timing -setup -setup_margin 0.0 -max_passes 50
-    note "setup repair: [timing_summary]"
+# With ECO_SETUP_MARGIN set, setup is repaired up to that margin on the
+# extracted parasitics, and not only where it fails.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+if {[sta::time_sta_ui [sta::worst_slack_scene slow max]] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -max_passes 50
+    note "setup repair to $setup_margin ns: [timing_summary]"
 }
 if {[sta::worst_slack_scene fast min] < 0} {
     repair_timing -hold -hold_margin 0.03
