@@ -79,9 +79,13 @@ global: build/global/ble_capture.odb
 # (runs/density-2.rst); PADDED_LEGALIZATION=0 leaves it out.
 PADDED_LEGALIZATION ?= 1
 export PADDED_LEGALIZATION
+# READ_REGISTER_LEASH=1 pulls the SRAM read registers to within 100 um of
+# their pins after global placement (runs/setup-1.rst).
+READ_REGISTER_LEASH ?= 1
+export READ_REGISTER_LEASH
 
 build/global/inputs.sha256: build/pdn/ble_capture.odb flow/setup.tcl flow/global.tcl flow/scan_stitch.tcl $(SDC) $(PNR_SETUP) FORCE
-	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(PADDED_LEGALIZATION))
+	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(PADDED_LEGALIZATION) $(READ_REGISTER_LEASH))
 
 build/global/ble_capture.odb: build/global/inputs.sha256
 	$(OPENROAD_RUN) -log build/global/openroad.log flow/global.tcl

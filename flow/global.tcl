@@ -204,8 +204,12 @@ foreach group [dict values $groups] {
 # from its pin in x or y is pulled in to 100 um, and legalization settles
 # it. Put right at the pins, the registers filled the rows along the halos
 # (90 squares of 20 um over 90% cell density against 25).
+# READ_REGISTER_LEASH=0 leaves them where the placer put them.
 set leash [expr {100 * [$block getDbUnitsPerMicron]}]
 set pulled 0
+if {[info exists ::env(READ_REGISTER_LEASH)] && !$::env(READ_REGISTER_LEASH)} {
+    set read_register_pin {}
+}
 dict for {inst source} $read_register_pin {
     lassign $source pin_x pin_y
     lassign [$inst getLocation] x y
