@@ -239,9 +239,9 @@ source flow/rebuffer_chains.tcl
 if {[remove_rebuffer_chains]} {
     repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 100
 }
-# Hold repair keeps 0.1 ns of the setup margin. After it and legalization
-# the second repair's +0.200 ns had come down to +0.006 ns in run A2, though
-# on run D's placement the kept margin changed nothing (runs/setup-1.rst).
+# Hold repair keeps 0.1 ns of the setup margin. On the placements of
+# runs/setup-1.rst it changed nothing: legalization, not the hold buffers,
+# took the second repair's +0.200 ns down to +0.006 ns.
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
 detailed_placement
 utl::teeStringBegin
