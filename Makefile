@@ -75,13 +75,17 @@ build/pdn/ble_capture.odb: build/pdn/inputs.sha256
 # Global placement
 global: build/global/ble_capture.odb
 
-# Legalization in the global and place stages keeps the placer's padding
-# (runs/density-2.rst); PADDED_LEGALIZATION=0 leaves it out.
-PADDED_LEGALIZATION ?= 1
+# PADDED_LEGALIZATION=1 keeps the placer's padding in the legalization of
+# the global and place stages. It takes the placed squares over 90% density
+# from 133 to 33, but setup at global routing came out worse with it, so it
+# is off (runs/density-2.rst).
+PADDED_LEGALIZATION ?= 0
 export PADDED_LEGALIZATION
 # READ_REGISTER_LEASH=1 pulls the SRAM read registers to within 100 um of
-# their pins after global placement (runs/setup-1.rst).
-READ_REGISTER_LEASH ?= 1
+# their pins after global placement. It gains 0.8 ns on the read paths but
+# placed the front denser and did not better setup at global routing, so it
+# is off (runs/setup-1.rst).
+READ_REGISTER_LEASH ?= 0
 export READ_REGISTER_LEASH
 
 build/global/inputs.sha256: build/pdn/ble_capture.odb flow/setup.tcl flow/global.tcl flow/scan_stitch.tcl $(SDC) $(PNR_SETUP) FORCE

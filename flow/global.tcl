@@ -204,10 +204,10 @@ foreach group [dict values $groups] {
 # from its pin in x or y is pulled in to 100 um, and legalization settles
 # it. Put right at the pins, the registers filled the rows along the halos
 # (90 squares of 20 um over 90% cell density against 25).
-# READ_REGISTER_LEASH=0 leaves them where the placer put them.
+# Only with READ_REGISTER_LEASH set; the flow leaves it off.
 set leash [expr {100 * [$block getDbUnitsPerMicron]}]
 set pulled 0
-if {[info exists ::env(READ_REGISTER_LEASH)] && !$::env(READ_REGISTER_LEASH)} {
+if {![info exists ::env(READ_REGISTER_LEASH)] || !$::env(READ_REGISTER_LEASH)} {
     set read_register_pin {}
 }
 dict for {inst source} $read_register_pin {
@@ -275,7 +275,7 @@ dict for {square ties} $ties_by_square {
 puts "tie cells: $ties_before, [expr {$ties_before - $ties_removed}] after sharing"
 
 # Padded legalization
-# With PADDED_LEGALIZATION set (the default), legalization keeps the
+# With PADDED_LEGALIZATION set, legalization keeps the
 # placer's padding of one site on either side, here and in the place stage,
 # so that cells are not set edge to edge where a density bin overflowed
 # (runs/density-2.rst).
