@@ -867,8 +867,19 @@ the edge that sampled the last byte of the command, or 7 at another phase
 of the clocks. That is the request synchronizer and confirmation in the core
 (about 4 core cycles, under one ring cycle), the execution (1 core cycle), the
 acknowledge synchronizer (2 ring cycles), its confirmation (1 ring cycle) and
-the output register. A link-table command adds the matcher time, and a
-response waits behind a frame already on ring_out for up to 6 cycles.
+the output register. A link-table command adds the matcher time and one core
+cycle for the result stage, and a response waits behind a frame already on
+ring_out for up to 6 cycles.
+
+The matcher stands about 2 mm east of the regfile, so its link-table result
+(the done pulse, tag, record and status) lands in registers beside the
+regfile with no logic in front, and the sequencer acts on it one cycle
+later. The matcher may change its working record in the cycle after the
+done pulse, so the result is taken every cycle beside the pulse and not
+under an enable. Without this stage the done pulse fanned out to the
+enables of 146 staging registers across the strip, and the regfile's own
+acknowledge logic, which ABC had merged with that pulse at the matcher, went
+east and back (release-3's slowest paths, runs/setup-1.rst).
 
 The regfile holds the configuration and the 32-bit counters. Each unit raises
 a one-cycle pulse per event, which the regfile registers once before it
@@ -1487,6 +1498,23 @@ and a check holds the placed database to these rules (outline, pin sides,
 orientations, halos, an unbroken centre band, utilization, clock pins and
 routing layers).
 
+Read registers are placed where the global placer leaves them inside their
+guide, and that can be far from the pin. In release-3 the channel-state read
+registers stood up to 1,081 um from their SRAM pins and their read paths
+lost about 1 ns to wire buffers. Pulling every register fed straight from a
+macro output to within 100 um of its pin after global placement gained
+0.8 ns on those paths at the tree stage, but the front placed denser and
+setup at global routing did not improve, because dft40's paths were then
+the slowest (runs/setup-1.rst). The pull stays in flow/global.tcl behind
+READ_REGISTER_LEASH and is off.
+
+Legalization runs without the placer's padding. With the padding of one
+site on either side kept (PADDED_LEGALIZATION), the placed squares of 20 um
+over 90% cell density fell from 133 to 33, but setup at global routing came
+out worse in both pairs of runs, so it is off (runs/density-2.rst). The
+squares over 90% are rows of scan flip-flops along the halos in the front
+stretch, and they are an open item.
+
 Flip-flops without a reset are the reset scan flop with RESET_B tied high,
 and the tie repair gives each tied pin its own tie cell, about 11,000 in
 all. After global placement the tie cells of one 20 um square share one
@@ -1556,6 +1584,26 @@ ratio on Metal4.
 The targets are a skew of 0.6 ns and an insertion delay of 3.0 ns on
 core_clk, counted over the registers and macro clock pins by the project's
 own script, and a maximum transition of 0.35 ns on every clock net.
+
+Sign-off also holds every clock pin to 150 ps of slew at the typical
+corner, which the flow's slow and fast sessions do not show. Release-3's
+clock pins read 0.65 of their slow slew at typical, so the tree stage aims
+at 200 ps at slow (about 130 ps at typical). Three steps get there. A
+register that the tree builder hung straight on a branch net moves to the
+nearest leaf net of its own tree with room under the fanout limit, and so
+gets its neighbours' leaf stage. A dft40 lane register at the end of a
+560 um branch read 86 ps at typical in release-3 and 167 ps in a rebuild,
+over the limit. A leaf driven by buf_2 or buf_4 whose pins pass the target
+is sized up to buf_8. A leaf that is still over the target behind a buf_8
+gives its sinks that stand more than 100 um from the driver to new buf_8
+cells beside them, fed from the driver's own input, one for each group of
+sinks within 100 um of each other. The tree builder had clustered lane
+registers 700 um apart onto one leaf. flow/report_clock_slew.tcl reads
+each stage's database at typical and reports the worst clock pin after the
+tree (placement estimate), after routing and after the ECO (extracted, at
+nominal RC). The ECO's report fails its stage over 150 ps. The ECO itself
+does not repair clock leaves, because it holds every clock wire while it
+routes.
 
 Power grid
 ----------
@@ -1645,10 +1693,36 @@ Each antenna check runs on a fresh read of the database, as sign-off runs
 it. Run after the extraction in the route's own session, the check missed
 a net at 200.27 against 200 that sign-off then reported (release-2).
 
+Setup repair can string rebuffer cells one after another on a path, and the
+tree and global-route stages take out chains of four or more again. Taken
+out alone, the chains left their weak drivers on the long nets, and 88 of
+them turned a repair that had reached +0.032 ns into -0.468 ns at global
+routing. So each stage repairs setup once more after a removal. The hold
+repair at global routing keeps 0.1 ns of setup margin, which changed nothing
+in the runs so far, and legalizing the repairs still costs 0.1 to 0.2 ns
+there (runs/setup-1.rst). The ECO can repair setup up to a margin on the
+extracted parasitics (ECO_SETUP_MARGIN), and by default repairs only paths
+that fail.
+
 The functional constraints leave scan_en and test_mode free in the flow, so
 the repairs also see the scan paths. Shift mode is timed in a session of
 its own after the clock trees, where hold is repaired with its own
 constraints (one tester clock on all three trees).
+
+Repeatable build
+----------------
+
+Every stage repeats bit for bit from a clean clone at the pinned thread
+count (8 by default), whatever the checkout's path, HOME or locale. Two
+builds of release 1.0's commit once differed by 45 cells after synthesis,
+and their margins moved with it (runs/rebuild-1.rst). Yosys's splitnets and
+submod made new wires and unit ports in the order of the wires' addresses
+in memory, which change from run to run and with the path. The synthesis
+script therefore sorts the design after each of them and names the unnamed
+wires that cross between units, in sorted order, before submod. Two clones
+in different folders then built equal files from the netlist through
+global placement, placement, the clock trees and global routing
+(runs/repeat-1.rst). The stages after global routing were not compared.
 
 Sizes and margins
 -----------------
@@ -1877,7 +1951,12 @@ commit. After the lookup moved to the access-address detection, with the
 fixes of its second review, and with the unit reset stages kept apart in
 synthesis, the RTL is frozen again at commit bf9a8c8. It synthesizes to
 63,035 cells with the macros and 1.070 mm2 of cells, 52.0% of the frozen
-core.
+core. A rebuild of release 1.0 showed setup paths from the matcher's
+link-table result into the regfile near the bar (runs/rebuild-1.rst,
+runs/setup-1.rst), and the result got a register stage beside the regfile.
+The unit benches, the reset runs and the top-level bench passed on it, and
+the RTL is frozen again at commit 25961cb. It synthesizes to 63,089 cells
+with the macros and 1.075 mm2 of cells, 52.1% of the frozen core.
 
 The height leaves room for the logic between the macro rows. Between the
 two-port macros the centre band is 861.84 - 2 x 136.97 - 2 x 40 = 508 um
@@ -1887,7 +1966,7 @@ packet-buffer macros 544 um.
 Since the freeze the floorplan script places this outline as fixed figures,
 a core of 8,966 sites by 228 rows, and no longer derives it from the cell
 area. flow/check_floorplan.py reports the starting utilization against 52%
-(51.9% for the frozen netlist) and holds the die and core to these figures.
+(52.1% for the frozen netlist) and holds the die and core to these figures.
 
 Pins
 ~~~~

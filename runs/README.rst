@@ -431,3 +431,75 @@ that change do not compare.
      - 0
      - 0 (862 KLayout rules)
      - SIGNOFF PASS (30 checks); own checks: placed_density FAIL (147 squares), the other seven PASS, clock_layers among them; make signoff failed on that script (runs/release-3.rst)
+   * - rebuild-1
+     - bf9a8c8
+     - ``make signoff`` from a clean clone of 21cc737 (release 1.0's flow) on another machine
+     - +0.100 (sign-off +0.0997)
+     - 0
+     - +0.016 (sign-off, fast)
+     - 0
+     - 0 (3 of 3 decks)
+     - SIGNOFF FAIL, clocks: one clock pin at 167.03 ps at typical; 63,083 cells after synthesis against release-3's 63,038 (runs/rebuild-1.rst)
+   * - repeat-1
+     - 25961cb
+     - two clean clones of 91e3a19, then 2d025d8, in different folders, side by side to global routing
+     - -0.468 (global route, run A)
+     - -1.4
+     - +0.071
+     - 0
+     - not routed
+     - synthesis made bit for bit repeatable; netlist and every database to global routing equal in both clones (runs/repeat-1.rst)
+   * - mutants-9
+     - 25961cb (bench 6747b69, 1f48cb3)
+     - mutation check
+     -
+     -
+     -
+     -
+     -
+     - 26, then 27 of 30 caught, 17 of 20 control; coverage 97.1% lines, 95.0% branches (runs/mutants-9.rst)
+   * - density-2 A
+     - 25961cb
+     - global routing (flow 2d025d8)
+     - -0.468
+     - -1.4
+     - +0.071
+     - 0
+     - not routed
+     - placed density 133 squares; 88 rebuffer cells removed in chains after the repair reached +0.032 (runs/density-2.rst, runs/setup-1.rst)
+   * - density-2 B
+     - 25961cb
+     - global routing, padded legalization
+     - -0.856
+     - -5.9
+     - +0.075
+     - 0
+     - not routed
+     - placed density 33 squares; 162 rebuffer cells removed after the repair reached -0.033
+   * - density-2 C
+     - 25961cb
+     - global routing, read registers near their pins
+     - -0.320
+     - -1.0
+     - +0.057
+     - 0
+     - not routed
+     - placed density 144 squares; read class +1.134 ns at the tree stage against +0.313 in A
+   * - density-2 D
+     - 25961cb
+     - global routing, padded legalization and read registers near their pins, a setup repair after the chain removal
+     - -0.339
+     - -1.4
+     - +0.099
+     - 0
+     - not routed
+     - placed density 47 squares; the second repair reached -0.147
+   * - setup-1 A2
+     - 25961cb
+     - run A's hold database through global routing with a setup repair after the chain removal
+     - +0.006
+     - 0.0
+     - +0.071
+     - 0
+     - not routed
+     - second repair +0.200, then hold repair and legalization (runs/setup-1.rst)
