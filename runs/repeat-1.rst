@@ -56,11 +56,13 @@ Two clean clones of 91e3a19 (the fix, on the RTL of 25961cb), one in
 /var/cache/repeat_b/second_checkout_folder/ble_capture, ran ``make
 global`` side by side, each with an empty HOME of its own, 8 threads, and
 different locales (LANG=C against LANG=de_DE.UTF-8 with LC_ALL=C.UTF-8).
-The DEF was written from each global database afterwards. Both clones were
-then brought to 2d025d8 (the clock-tree changes) and ran ``make -o
-build/global/ble_capture.odb grt`` side by side::
+The DEF was written from each global database afterwards. The second clone
+was then brought to 2d025d8 (the tree-stage changes) and ran ``make -o
+build/global/ble_capture.odb grt`` beside a third clone of 2d025d8 in
+/var/cache/runA that had been given the first clone's files up to global
+placement (run A of runs/density-2.rst)::
 
-   file                              SHA-256, both clones
+   file                              SHA-256, both builds
    build/synth/ble_capture.v         48b98a356bc34c323eae4b3bec3f7ae756176dd54eb0f5a9644d3dc4f4fd83e6
    build/floorplan/ble_capture.odb   4684a44cddc4960290ff314c1487ccd659ca4d7d4ffb804fefcd46525ba44745
    build/pdn/ble_capture.odb         17431c2b5840ea1035a8cea77e2b0fcd3bdfc7b6ae17d240b2e1992453080814
@@ -68,8 +70,20 @@ build/global/ble_capture.odb grt`` side by side::
    build/global/ble_capture.def      b0bea8562a5d022afd8cff169df4f0a2cc789e4713620e5c9c7ab335e010817d
    build/place/ble_capture.odb       e692ef6288d391b9c7bcae4a92a2d40ea078d741f15c32b9dc844dcc460d2b30
    build/place/ble_capture.def       7c917ce976ba752e60552aed670197e6cdc6458f796ad16871ef4c4009da4303
+   build/cts/ble_capture.odb         57b0cb898f63efc377e8a581cab77efb37204dca02482c2a46207f4202793ec3
+   build/hold/ble_capture.odb        0c4bf447c9dadc82cb4b2c71e867134b7e5b2438f0fd2990249ddc3dfde880bd
+   build/grt/repaired.odb            6aba8eb6712c023fb781ff0360b96b892f94682cef70ff0430cdf11167a7ea19
+   build/grt/ble_capture.odb         d54d173b2e72d5ec2d3dff96f4f3c3765e695b7d18738bf08187f7d1e26baa80
 
-Every file is equal in the two clones, the databases included, so the
-stages after synthesis (floorplan, grid, global placement with its scan
-stitching and placement with its repair) repeat at 8 threads on equal
-inputs. The synthesized netlist has 63,089 cells.
+Every file is equal in the two builds, so the stages after synthesis
+(floorplan, grid, global placement with its scan stitching, placement with
+its repair, the clock trees, the shift hold stage and global routing with
+its repair and antenna diodes) repeat at 8 threads on equal inputs, with
+HOME, locale and folder changed. The synthesized netlist has 63,089 cells.
+Two more builds agree with this: cand2 took run A's hold database through
+the global-route stage of 43b6005 and ended at the same +0.006 ns and 849
+hold buffers as A2, which had the same stage without the hold repair's kept
+margin. Detailed routing, the ECO and the final stage were not compared in
+two builds. The router runs on 8 threads, and the next clean release run
+is where its result will be compared with a candidate build of the same
+commit.
