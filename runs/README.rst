@@ -2,8 +2,10 @@ Runs
 ====
 
 Every run that decided something is listed here, failed ones too. Each has a
-short record beside this file. signoff.csv holds the figures of route-9's
-whole signoff run, written by ``signoff run --record``. Timing is at the
+short record beside this file. signoff.csv holds the figures of release-4's
+build (commit 59523dc), written by ``signoff run --only
+bench,size,placement,routing,power,slack,exceptions,constrained --record``
+on a copy of that build's files. Timing is at the
 slow corner in func mode with the long-life derates and the specification's
 uncertainty, with ideal clocks and placement parasitics up to the place
 stage, propagated clocks after the clock tree, and global-route parasitics
