@@ -505,3 +505,21 @@ that change do not compare.
      - 0
      - not routed
      - second repair +0.200, then hold repair and legalization (runs/setup-1.rst)
+   * - release-4
+     - 25961cb (flow 59523dc)
+     - make signoff from a clean clone: SIGNOFF FAIL, 27 passed, failed antenna and record
+     - +0.192
+     - 0.0
+     - +0.027
+     - 0
+     - 0 (3 of 3 decks)
+     - 63,079 cells (sign-off), 1.573 mm2; one net over the antenna ratio (runs/release-4.rst)
+   * - repeat-2
+     - 25961cb (flow 59523dc)
+     - second clean clone of 59523dc through the final stage
+     - +0.192
+     - 0.0
+     - +0.027
+     - 0
+     - not run
+     - every database equal to release-4's (runs/repeat-2.rst)

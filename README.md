@@ -19,12 +19,22 @@ block, and doc/design_review.rst keeps the reviews of the plan and of its change
 
 ## Status
 
-**Not signed off.** Release 1.0 is commit ea94990 (see Release below): the RTL frozen at bf9a8c8
-and the flow through the ECO stage on the routed database. Its `make signoff` from a clean
-checkout, run release-3, ended with **SIGNOFF PASS** from the signoff command (30 checks passed, 4
-had nothing to judge), and its own checks all passed but placed density, so `make signoff` failed
-on that one script. Every figure below is from release-3 unless its row names another run; runs/README.rst lists the
-runs and their commits.
+**Not signed off.** Release 1.0 is commit ea94990 (see Release below). Its `make signoff`, run
+release-3, gave **SIGNOFF PASS** from the signoff command, but that verdict is true of release-3's
+build only: a second clean build of the same flow (rebuild-1, runs/rebuild-1.rst) failed the clocks
+check at 167.03 ps of clock-pin slew at typical, because synthesis did not repeat. Release 1.1 has
+not been released yet.
+
+Since 1.0: synthesis repeats bit for bit, and two clean clones of 59523dc built equal databases
+from the netlist through detailed routing, the ECO and the final stage (runs/repeat-2.rst; the GDS
+files differ and were not compared further); the link-table result lands in registers beside the
+register file (RTL refrozen at 25961cb); the tree stage holds clock-pin slew at typical well under
+150 ps and the flow reports it after the tree, the route and the ECO; the top bench catches mutants
+12 and 111 (runs/mutants-9.rst). Run release-4, `make signoff` of 59523dc from a clean clone, ended
+**SIGNOFF FAIL, 27 passed; failed: antenna, record** (runs/release-4.rst): setup +0.192 ns and hold
++0.027 ns at sign-off, clock-pin slew 88.4 ps at typical, DRC and LVS clean, but one net over the
+antenna ratio after the ECO, and runs/signoff.csv still held route-9's setup figure. The record is
+renewed in 0c3dc46. The table below still gives release-3's figures unless a row names another run.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -48,18 +58,17 @@ runs and their commits.
 
 Open, with the best figure and its cause (signoff/pending lists each):
 
-- Placed density: 147 squares of 20 um over 90% in the placed release-3 (release-2: 140, route-9:
-  107), in the front stretch, with flops making up most of their area. Three attempts are recorded
-  in runs/density-1.rst: the front guide takes three quarters of the tag column, tie cells are
-  shared, and padded legalization reached 14 squares but cost 0.5 ns of setup after the clock tree
-  and was dropped.
-- Mutants 4, 8, 12 and 23 survive (26 of 30, the bar), and 4 of 20 in control logic (16 of 20). Each
-  is listed with its line in runs/mutants-8.rst.
+- Antenna: one net (u_match._03004_, 212.90 against 200 on Metal2) in release-4. The ECO's diodes
+  join that net only on Metal3, so more diodes cannot fix it, and the ECO target let the rounds end
+  with the net still over the ratio (runs/release-4.rst). No fix has been written yet.
+- Placed density: 133 squares of 20 um over 90% in the placed release-4 (release-3: 147). Four
+  attempts are recorded in runs/density-1.rst and runs/density-2.rst. Padded legalization reached 33
+  squares but made setup at global routing worse in both pairs of runs, so it is off.
+- Release 1.1: a `make signoff` of a commit from 0c3dc46 on is still to be run and recorded.
+- Mutants 4, 8, 23, 103 and 105 survive, and 108 is argued equivalent without a finished proof
+  (runs/mutants-9.rst).
 - The block is about twice the requirements' estimate of 32,000 cells; the specification's planned
   size is the measured 62,847 (runs/synth-1.rst).
-- Synthesis is not exactly repeatable: the same RTL and script gave release-3 a netlist 14 lines
-  different from release-2's (the order of commutative inputs on a few cells), so a rebuild from
-  the release commit gives a slightly different placement and tree (runs/release-3.rst).
 
 Closed in release-3: the antenna ratio (the clock-trunk diodes are set firm beside their pins, and
 the ECO checks antennas on a fresh read of the database, as sign-off does) and the clock layers
