@@ -170,7 +170,7 @@ export ECO_SETUP_MARGIN
 build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/report_clock_slew.tcl build/setup/layer_rc_typical.tcl flow/eco_names.tcl flow/eco_extract.tcl flow/eco_lib.tcl flow/hold_wires.tcl flow/eco.tcl flow/eco_antenna.tcl flow/eco_route.tcl flow/eco_antenna_check.tcl flow/scale_spef.py $(SDC) $(PNR_SETUP) FORCE
 	$(call stamp,$(OPENROAD_VERSION) $(THREADS) $(ROUTE_END_ITER) $(ECO_SETUP_MARGIN))
 
-# The edit and its route, then up to two diode rounds while the route's own
+# The edit and its route, then up to two antenna rounds while the route's own
 # antenna check reports a net (flow/eco_antenna.tcl). Round N keeps the
 # database and antenna report of round N-1, so a failed round leaves no
 # build/eco/ble_capture.odb behind.
@@ -190,6 +190,8 @@ build/eco/ble_capture.odb: build/eco/inputs.sha256
 	  $(OPENROAD_RUN) -log build/eco/route_$$round.log flow/eco_route.tcl; \
 	  $(OPENROAD_RUN) -log build/eco/antenna_check_$$round.log flow/eco_antenna_check.tcl; \
 	done
+	test "$$(cat build/eco/antenna_after.count)" = 0 || \
+	  echo "antenna: $$(cat build/eco/antenna_after.count) nets over the ratio after the last round; sign-off's antenna check will fail" | tee -a build/eco/eco.rpt
 	$(call CLOCK_SLEW,build/eco/ble_capture.odb,build/eco/after.spef,build/eco/clock_slew.rpt,0.150)
 
 # Final database, GDS and checks of the routed design

@@ -25,6 +25,83 @@ set block [ord::get_db_block]
 set stream [open $out/eco.rpt a]
 source flow/eco_lib.tcl
 set diode_prefix eco_diode_r${round}_
+set gate_buffer_prefix eco_antenna_buffer_r${round}_
+set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set gate_buffer_count 0
+
+# The instance and terminal of a reported pin
+proc report_iterm {pin} {
+    global block
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set term_name [string range $pin [expr {[string last / $pin] + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        error "antenna report names an unknown instance $inst_name"
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL"} {
+        error "antenna report names an unknown pin $pin"
+    }
+    return $iterm
+}
+
+# Pins split by whether their net already has a diode within 10 um of the
+# gate. Returns the pins for a diode and the pins for a buffer.
+proc split_diode_pins {pins} {
+    global block
+    set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+    set diode_pins {}
+    set buffer_pins {}
+    foreach pin $pins {
+        set iterm [report_iterm $pin]
+        lassign [[$iterm getInst] getLocation] x y
+        set beside 0
+        foreach other [[$iterm getNet] getITerms] {
+            set inst [$other getInst]
+            if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+            lassign [$inst getLocation] dx dy
+            if {abs($dx - $x) <= $reach && abs($dy - $y) <= $reach} {
+                set beside 1
+            }
+        }
+        if {$beside} {
+            lappend buffer_pins $pin
+        } else {
+            lappend diode_pins $pin
+        }
+    }
+    return [list $diode_pins $buffer_pins]
+}
+
+# A buffer in front of each gate: the gate moves to a new net driven by the
+# buffer, placed at the gate and legalized with the other new cells.
+proc add_gate_buffers {pins} {
+    global block gate_buffer_master gate_buffer_count gate_buffer_prefix
+    if {$gate_buffer_master eq "NULL"} {
+        error "the kit has no sg13g2_buf_8"
+    }
+    foreach pin $pins {
+        set iterm [report_iterm $pin]
+        set net [$iterm getNet]
+        set name $gate_buffer_prefix$gate_buffer_count
+        set buffer [odb::dbInst_create $block $gate_buffer_master $name]
+        set gate_net [odb::dbNet_create $block ${name}_net]
+        if {$buffer eq "NULL" || $gate_net eq "NULL"} {
+            error "could not create the buffer $name or its net"
+        }
+        $iterm disconnect
+        $iterm connect $gate_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $gate_net
+        lassign [[$iterm getInst] getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr gate_buffer_count
+    }
+}
 
 # Clock nets as the first edit found them
 # Their names and wire prints are in clock_wires.txt, which the route
@@ -65,7 +142,19 @@ if {$pins eq {}} {
     close [open $out/antenna_stop w]
     exit
 }
-add_diodes $pins
+# A gate whose net already has a diode beside it from an earlier round gets
+# a buffer instead of another diode. In release-4 the rounds placed three
+# diodes within 4 um of u_match._22804_/A, and the router joined each of
+# them to the net only on Metal3, so the Metal2 piece at the gate stayed
+# at a ratio of 212.9 against 200 through every round. The buffer takes
+# the gate off the long net: the gate is left on a short net from the
+# buffer's output, and the long net ends on the buffer's input, whose gate
+# area (sg13g2_buf_8, 0.7254 um2 against the nor2's 0.2418) gives the same
+# metal about a third of the ratio.
+lassign [split_diode_pins $pins] diode_pins buffer_pins
+note "round $round: [llength $buffer_pins] gates with a diode beside them from an earlier round get a buffer [lrange $buffer_pins 0 9]"
+add_diodes $diode_pins
+add_gate_buffers $buffer_pins
 
 legalize_and_release
 
