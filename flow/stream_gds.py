@@ -42,5 +42,11 @@ for index in top.each_child_cell():
 if empty:
     sys.exit(f"stream_gds: {len(empty)} masters have no layout, such as {sorted(empty)[:5]}")
 
-layout.write(gds_file)
+# The GDS records no write time (KLayout writes the clock's time into the
+# library and every structure by default), so two builds of equal DEF give
+# equal GDS. repeat-2 found its two GDS different while every database
+# before them was equal.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"stream_gds: {gds_file}, {top.child_instances()} instances in ble_capture")
