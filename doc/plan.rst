@@ -1689,6 +1689,18 @@ longer than 100 um gets a diode. The route changes nets that no check saw
 before it (the buffers' nets and signal nets released near the edit), so
 the stage checks antennas on its own result and, while a net is reported,
 runs up to two more rounds of diodes and route (flow/eco_antenna.tcl).
+A diode does not always help: in release-4 the three rounds put three
+diodes within 4 um of u_match._22804_/A, the router joined each to the net
+only on Metal3, and the Metal2 piece at the gate stayed at 212.9 against
+200, which sign-off's antenna check failed. From the second round on, a
+gate whose net already has a diode within 10 um therefore gets an
+sg13g2_buf_8 in front of it instead of another diode. The gate moves to a
+short net from the buffer, and the long net ends on the buffer's input,
+whose gate area (0.7254 um2 against the nor2's 0.2418) gives the same
+metal about a third of the ratio. The buffer adds one stage to the paths
+through that gate, which the ECO does not repair again. When nets remain
+over the ratio after the last round, the stage writes so into its report
+(build/eco/eco.rpt) and goes on, and sign-off's antenna check then fails.
 Each antenna check runs on a fresh read of the database, as sign-off runs
 it. Run after the extraction in the route's own session, the check missed
 a net at 200.27 against 200 that sign-off then reported (release-2).
@@ -1722,7 +1734,13 @@ script therefore sorts the design after each of them and names the unnamed
 wires that cross between units, in sorted order, before submod. Two clones
 in different folders then built equal files from the netlist through
 global placement, placement, the clock trees and global routing
-(runs/repeat-1.rst). The stages after global routing were not compared.
+(runs/repeat-1.rst). A second pair of clean clones, one in a deeper path
+and with another locale, built equal databases through every stage to the
+final database, its DEF and netlist (runs/repeat-2.rst). Their GDS files
+differed, because KLayout writes the time of writing into a GDS by
+default; flow/stream_gds.py now writes none. In a trial on a small layout,
+two writes with the time gave different hashes and two without it equal
+ones. Two full builds with the change have not been compared.
 
 Sizes and margins
 -----------------
