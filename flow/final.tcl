@@ -57,6 +57,19 @@ write_sdc -no_timestamp $out/ble_capture_func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit(platform)/IHP_rcx_patterns.rules
 write_spef $out/ble_capture.spef
+
+# write_spef puts the time of writing into *DATE, which alone made two equal
+# builds give different SPEF files (repeat-3). The line is kept with a fixed
+# text, so the corner files written from it repeat too.
+set stream [open $out/ble_capture.spef]
+set spef [read $stream]
+close $stream
+if {![regsub {\n\*DATE "[^"\n]*"\n} $spef "\n*DATE \"not recorded\"\n" spef]} {
+    error "write_spef gave no *DATE line"
+}
+set stream [open $out/ble_capture.spef w]
+puts -nonewline $stream $spef
+close $stream
 foreach corner {slow fast} {
     exec python3 flow/scale_spef.py --corner $corner $out/ble_capture.spef $out/ble_capture_$corner.spef
     read_spef -corner $corner $out/ble_capture_$corner.spef
