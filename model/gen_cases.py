@@ -719,6 +719,29 @@ def case_full_set():
     return case
 
 
+def case_single_connect():
+    case = Case("single_connect", 71)
+    case.learn = True
+    case.flags |= FLAG_LEARN
+
+    # The hopwb run fills this set over the ring while insert_hit plays, so it keeps off the
+    # sets of the insert_hit links
+    taken = {link_table.set_index(link.access_address) for link in case_insert_hit().links}
+    target = int(case.rng.choice(sorted(set(range(64)) - taken)))
+    address = ble.random_access_address(case.rng, lambda value: link_table.set_index(value) == target)
+    crc_init = int(case.rng.integers(0, 1 << 24))
+    request = ble.connect_ind(case.device_address(), case.device_address(), address, crc_init,
+                              csa.ALL_CHANNELS, 7, interval=6, timeout=100)
+    connect = case.add_adv(20 * US, 38, request, "CONNECT_IND")
+    case.total = connect.end + 20 * US
+    case.notes.append(
+        f"One CONNECT_IND on channel 38 without a preceding ADV_IND (so CSA #1, hop 7) for "
+        f"0x{address:08X}, whose access address hashes to set {target}. No insert_hit link is in "
+        "that set. The case ends 20 us after the CONNECT_IND. The model starts from an empty "
+        "table and expects one insert.")
+    return case
+
+
 def start_for_timestamp(timestamp):
     """Packet start whose expected timestamp is the given frame."""
     return (timestamp - records.DETECT_DELAY_FRAMES) * rf.FRAME_SAMPLES - 40 * ble.SAMPLES_PER_SYMBOL + 40
@@ -1006,6 +1029,7 @@ BUILDERS = {
     "long_packets": case_long_packets,
     "buffer_full": case_buffer_full,
     "full_set": case_full_set,
+    "single_connect": case_single_connect,
     "missed_events": case_missed_events,
     "ready_stall": case_ready_stall,
     "insert_hit": case_insert_hit,

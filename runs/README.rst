@@ -523,3 +523,12 @@ that change do not compare.
      - 0
      - not run
      - every database equal to release-4's (runs/repeat-2.rst)
+   * - mutants-10
+     - 25961cb (new bench)
+     - mutation check and coverage
+     -
+     -
+     -
+     -
+     -
+     - 27 of 30 caught, 18 of 20 control; coverage 97.1% lines, 95.0% branches (runs/mutants-10.rst)

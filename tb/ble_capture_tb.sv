@@ -166,6 +166,7 @@ module ble_capture_tb;
   logic [31:0]  counters_before [CounterCount];
   logic [31:0]  counters_after [CounterCount];
   logic [31:0]  control = CtrlDefault;
+  realtime      reset_end = 0.0;
 
   function automatic void fail(string reason);
     $display("BENCH FAIL %s: %s (at %0.3f us)", test, reason, $realtime / 1000.0);
@@ -215,6 +216,7 @@ module ble_capture_tb;
     smp_rst_n = 1'b1;
     #23.3;
     core_rst_n = 1'b1;
+    reset_end = $realtime;
     sink.quiet(20_000.0);
     wait_ready_body();
   endtask
@@ -1488,6 +1490,73 @@ module ble_capture_tb;
     run_insert_hit();
   endtask
 
+  // Ageing. A way becomes replaceable after 7 ticks. Right after the reset of insert_hit the
+  // ring sets AGE_TICK to 1 ms and fills the four ways of the set of the single_connect
+  // CONNECT_IND. Just after the first tick AGE_TICK becomes 2 ms, and insert_hit plays while
+  // the set ages. The CONNECT_IND ends 7.0 to 7.5 ms after the reset, so the ways have seen at
+  // most 2 ticks at 1 ms and 4 at 2 ms. None can be replaced, the insert must be dropped, and
+  // the ways must read back as written. The switch from 1 to 2 ms lets a tick counter that
+  // ignores AGE_TICK = 2 age the ways to 7 by 7 ms instead of 8 ms.
+  localparam realtime AgeTickChange = 1_050_000.0;
+  localparam realtime YoungCaseStart = 6_660_000.0;
+
+  int young_set = -1;
+
+  task automatic fill_young_set();
+    logic [31:0] words [13];
+    logic [31:0] address;
+
+    words[12] = 32'hA5C3_5A3C;
+    $readmemh({case_root, "/single_connect/records.hex"}, words);
+    address = {words[7][15:0], words[6][31:16]};
+    if (words[12] === 32'hA5C3_5A3C || !words[0][27] || words[0][7:0] != 8'd34 || words[3][3:0] != 4'h5) begin
+      fail("single_connect: records.hex does not start with a CONNECT_IND");
+      return;
+    end
+    young_set = address[5:0] ^ address[11:6];
+
+    host.write(RegAgeTick, 32'd1);
+    for (int way = 0; way < 4; way++) begin
+      lt_write(young_set * 4 + way, way_address(young_set * 4 + way), way_pattern(young_set * 4 + way));
+    end
+  endtask
+
+  task automatic insert_into_young_set();
+    int adjust [CounterCount] = '{default: 0};
+    int index;
+    realtime connect_end;
+    logic [31:0] tag;
+    logic [111:0] record;
+    logic [31:0] status;
+
+    if (young_set < 0) begin
+      return;
+    end
+    allow(YoungCaseStart + 1_000_000.0);
+    #(reset_end + YoungCaseStart - $realtime);
+    prepare_case("single_connect");
+    sink.set_ready(100, seed);
+    source.play();
+    adjust[InsDrop] = 1;
+    adjust[Insert] = -1;
+    conclude_case(1'b1, 1'b0, adjust);
+
+    connect_end = source.start_time + realtime'(sink.air_end(0)) * FrameTime - reset_end;
+    $display("ageing: CONNECT_IND for set %0d ended %0.1f us after the reset", young_set, connect_end / 1000.0);
+    if (connect_end < 7_000_000.0 || connect_end > 7_500_000.0) begin
+      fail($sformatf("the CONNECT_IND ended %0.1f us after the reset, outside 7.0 to 7.5 ms", connect_end / 1000.0));
+    end
+
+    for (int way = 0; way < 4; way++) begin
+      index = young_set * 4 + way;
+      lt_read(index, tag, record, status);
+      if (tag != way_address(index) || record != way_pattern(index) || status != 32'h1) begin
+        fail($sformatf("way %0d of the full set %0d reads tag %08h status %0h, written %08h", way, young_set, tag,
+                       status, way_address(index)));
+      end
+    end
+  endtask
+
   // DR8: the learner rewrites a way between a hit and its hop write-back. Each installed link
   // is hit on its channel of event e + 1 while a CONNECT_IND for its access address ends. The
   // CRC flag of the data record tells which record the lookup found, and the way must end up
@@ -1528,12 +1597,18 @@ module ble_capture_tb;
     // links are written.
     reset_all();
     allow(3_000_000.0);
+    fill_young_set();
     for (int k = 0; k < count; k++) begin
       if (inserts[k * InsertWords + 10] == 37) begin
         late_start = 4096 + 150 - 350 - longint'(inserts[k * InsertWords + 11]);
       end
     end
+    #(reset_end + AgeTickChange - $realtime);
+    host.write(RegAgeTick, 32'd2);
     host.read(RegFrame, frame);
+    if (frame > late_start) begin
+      fail($sformatf("insert_hit: frame %0d at the AGE_TICK change, past the start frame %0d", frame, late_start));
+    end
     while (frame < late_start) begin
       #5000.0;
       host.read(RegFrame, frame);
@@ -1543,6 +1618,11 @@ module ble_capture_tb;
     if (count == 0 || count != link_count) begin
       fail($sformatf("insert_hit: inserts.hex has %0d entries for %0d links", count, link_count));
       return;
+    end
+    for (int k = 0; k < link_count; k++) begin
+      if (link_table[k * LinkWords + 7] >> 2 == young_set) begin
+        fail($sformatf("insert_hit: link %0d is in set %0d, which the ageing check fills", k, young_set));
+      end
     end
 
     // A lookup that meets the rewrite misses, and one that finds the new link gets its CRC init
@@ -1589,6 +1669,8 @@ module ble_capture_tb;
     end
     $display("insert_hit: %0d ways rewritten around a hit, %0d lookups found the old record, %0d the new one, %0d missed",
              count, found_old, found_new, count - found_old - found_new);
+
+    insert_into_young_set();
   endtask
 
   // Another access address in the same set
