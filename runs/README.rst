@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run that decided something is listed here, failed ones too. Each has a
-short record beside this file. signoff.csv holds the figures of release-4's
-build (commit 59523dc), written by ``signoff run --only
+short record beside this file. signoff.csv holds the figures of release-5's
+build (commit 65a9827), written by ``signoff run --only
 bench,size,placement,routing,power,slack,exceptions,constrained --record``
 on a copy of that build's files. Timing is at the
 slow corner in func mode with the long-life derates and the specification's
