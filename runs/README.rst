@@ -532,3 +532,21 @@ that change do not compare.
      -
      -
      - 27 of 30 caught, 18 of 20 control; coverage 97.1% lines, 95.0% branches (runs/mutants-10.rst)
+   * - release-5
+     - 25961cb (flow 65a9827)
+     - make signoff from a clean clone: SIGNOFF PASS, 30 passed; own placed_density FAIL
+     - +0.192
+     - 0.0
+     - +0.027
+     - 0
+     - 0 (3 of 3 decks)
+     - 63,079 cells (sign-off), 1.573 mm2; antenna closed by a buffer in the ECO's second round (runs/release-5.rst)
+   * - repeat-3
+     - 25961cb (flow 65a9827)
+     - second clean clone of 65a9827 through the final stage
+     - +0.192
+     - 0.0
+     - +0.027
+     - 0
+     - not run
+     - every file from the netlist to the GDS equal to release-5's; SPEF equal but for its date line (runs/repeat-3.rst)
