@@ -1740,7 +1740,11 @@ final database, its DEF and netlist (runs/repeat-2.rst). Their GDS files
 differed, because KLayout writes the time of writing into a GDS by
 default; flow/stream_gds.py now writes none. In a trial on a small layout,
 two writes with the time gave different hashes and two without it equal
-ones. Two full builds with the change have not been compared.
+ones. Two clean clones of 65a9827 then built equal files from the netlist
+to the GDS (runs/repeat-3.rst). Their SPEF files differed only in the
+*DATE line that write_spef fills with the time, so the final stage now
+writes that line with a fixed text. No pair of builds has been compared
+with that change.
 
 Sizes and margins
 -----------------
