@@ -1743,8 +1743,8 @@ two writes with the time gave different hashes and two without it equal
 ones. Two clean clones of 65a9827 then built equal files from the netlist
 to the GDS (runs/repeat-3.rst). Their SPEF files differed only in the
 *DATE line that write_spef fills with the time, so the final stage now
-writes that line with a fixed text. No pair of builds has been compared
-with that change.
+writes that line with a fixed text, after which the SPEF files of two
+builds were equal too.
 
 Sizes and margins
 -----------------

@@ -51,3 +51,18 @@ OpenROAD's write_spef fills with the time of writing (19:40:45 against
 both builds. The corner files written from it by flow/scale_spef.py carry
 the same line. The Liberty views were not built in the second clone, and
 nothing after the final stage was compared.
+
+SPEF with a fixed date line
+---------------------------
+
+The final stage then wrote the *DATE line with a fixed text (1e4ce2c). The
+second clone checked out 1e4ce2c and ran ``make final`` again, which redid
+only the final stage, since no earlier stage's inputs had changed. Its
+SPEF files equal those of run release-6, a clean clone of 1e4ce2c::
+
+   build/final/ble_capture.spef        9ab7d646c1ff5188...
+   build/final/ble_capture_slow.spef   d9931cdf6c3d06d1...
+   build/final/ble_capture_fast.spef   4683f3b2326d8ca9...
+
+release-6's final database, DEF, netlist and GDS also equal release-5's
+(a2074901..., 0eb300bb..., 3e75273e..., f3f64b7d...).
