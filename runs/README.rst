@@ -550,3 +550,12 @@ that change do not compare.
      - 0
      - not run
      - every file from the netlist to the GDS equal to release-5's; SPEF equal but for its date line (runs/repeat-3.rst)
+   * - release-6
+     - 25961cb (flow 1e4ce2c)
+     - make signoff from a clean clone, release 1.1: SIGNOFF PASS, 30 passed; own placed_density FAIL
+     - +0.192
+     - 0.0
+     - +0.027
+     - 0
+     - 0 (3 of 3 decks)
+     - 63,079 cells (sign-off), 1.573 mm2; the same layout as release-5; mutants 27 of 30 and 18 of 20 (runs/release-6.rst)

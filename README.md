@@ -40,8 +40,8 @@ run release-6 of commit 1e4ce2c unless a row names another run.
 | Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.192 ns at slow with maximum RC, +1.960 ns typical, +2.595 ns fast; the flow's own report after the ECO +0.192 ns | release-6, 1e4ce2c |
 | Hold, slow and fast | uncertainty 0.05 ns | func +0.062 / +0.042 / +0.027 ns and shift +0.062 / +0.042 / +0.027 ns (slow, typical, fast) | release-6, 1e4ce2c |
 | Recovery and removal | met | recovery +3.309 ns (func, slow), removal +0.208 ns (func, fast) and +0.228 ns (shift, fast) | release-6, 1e4ce2c |
-| Scan shift | 25 MHz | shift setup +17.491 ns at slow; SHIFT_FIGURE | release-6, 1e4ce2c |
-| Core skew, insertion delay | 0.6 ns, 3.0 ns | SKEW_FIGURE | release-6, 1e4ce2c |
+| Scan shift | 25 MHz | shift setup +17.491 ns at slow; all 8 chains shift 3,340 cycles without a wrong bit (tests/scan/run.sh on the final database) | release-6, 1e4ce2c |
+| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.317 ns at slow and 0.170 ns at fast; insertion delay 2.515 ns at slow (latest register, mean 2.353 ns), 1.112 ns at fast; smp_clk 2.297 ns, ring_clk 2.238 ns (flow/report_clock_skew.py with sign-off's parasitics) | release-6, 1e4ce2c |
 | Clock-pin slew | 0.35 ns at slow; sign-off holds 150 ps at typical | worst 88.4 ps at typical after the ECO (94.6 ps after the tree, 85.2 ps after routing), u_dft.g_lane[1].lane[6][18]; clocks check 22 of 22 | release-6, 1e4ce2c |
 | Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-6, 1e4ce2c |
 | Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | release-6 own checks (unit_12_cycle), 1e4ce2c |
@@ -54,11 +54,11 @@ run release-6 of commit 1e4ce2c unless a row names another run.
 | Static IR drop | 3% per rail | 0.10% (1.18 mV) on VDD and 0.19% (2.31 mV) on VSS at 139.3 mW, fed at the 517 crossings of the chip's TopMetal2 straps | release-6, 1e4ce2c |
 | Coverage | 90% of lines and branches | 97.1% of lines, 95.0% of branches | release-6, 1e4ce2c |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 90% (18 of 20) | release-6, 1e4ce2c |
-| Placed density (own check) | no 20 um square over 90% | **DENSITY_FIGURE** | release-6, 1e4ce2c |
+| Placed density (own check) | no 20 um square over 90% | **133 squares** over 90%, worst 100% at x 1,460 um, y 680 um (release-3: 147) | release-6, 1e4ce2c |
 
 Open, with the best figure and its cause (signoff/pending lists the first):
 
-- Placed density: DENSITY_OPEN Four attempts are recorded in runs/density-1.rst and
+- Placed density: 133 squares of 20 um over 90% in the placed release-6 (release-3: 147), rows of scan flip-flops along the macro halos in the front stretch. Four attempts are recorded in runs/density-1.rst and
   runs/density-2.rst. Padded legalization reached 33 squares but made setup at global routing worse
   in both pairs of runs, so it is off.
 - Mutants 4, 8 and 23 over all modules and 103 in control logic survive, and 108 is argued
@@ -119,7 +119,7 @@ The design is flat, so the timing that `signoff` reports is its flat timing.
 | Release | Commit | Run | Signoff command | Own checks | Signed off |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | ea94990 | release-3 (runs/release-3.rst), 2026-12-21 | SIGNOFF PASS, 30 passed | placed_density FAIL (147 squares) | no |
-| 1.1 | 1e4ce2c | release-6 (runs/release-6.rst), 2026-12-22 | REL6_VERDICT | REL6_OWN | no |
+| 1.1 | 1e4ce2c | release-6 (runs/release-6.rst), 2026-12-22 | SIGNOFF PASS, 30 passed | placed_density FAIL (133 squares) | no |
 
 Release 1.0 is commit ea94990. `make signoff` ran once from a clean clone of it, with an empty HOME
 and the default of 8 threads, as run release-3 (runs/release-3.rst), from 18:02 UTC on 2026-12-21:
@@ -128,7 +128,14 @@ the flow to the GDS took 2 h 48 min and the views 7 min, and the signoff command
 and placed_density FAIL, so `make signoff` ended at 23:37 with an error, after 5 h 35 min in all.
 Its verdict holds for that build only (runs/rebuild-1.rst).
 
-Release 1.1 is commit 1e4ce2c. REL6_TEXT
+Release 1.1 is commit 1e4ce2c. `make signoff` ran once from a clean clone of it beside the locked limits,
+with an empty HOME and the default of 8 threads, as run release-6 (runs/release-6.rst), from 20:20
+UTC on 2026-12-22 on a faster machine: the flow reached the GDS at 21:38, and the signoff command ran
+from 21:41 to 22:50 (its DRC decks took 4,114 s) and gave SIGNOFF PASS, 30 passed. The own checks
+followed with seven PASS and placed_density FAIL, so `make signoff` ended at 22:52 with an error,
+after 2 h 32 min in all. The hand-off views were built from a copy of its build with
+`make -o build/final/ble_capture.gds handoff HANDOFF_RUN=release-6`, and every view read back.
+Commits after 1e4ce2c add only the records and documents of release-6.
 `signoff run signoff/ble_capture.toml --release` was not run for either release, because an item
 is open: the block is **not signed off**. The open items are listed under Status above.
 
