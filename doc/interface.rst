@@ -256,8 +256,8 @@ core domain and is reached through the ring node.
    * - 0x0001
      - CTRL
      - RW
-     - [0] capture_en (1), [1] learn_en (1), [8] lrec_parity_inject (0),
-       [9] pkt_parity_inject (0)
+     - [0] capture_en (1), [1] learn_en (1), [2] counter_hold (0),
+       [8] lrec_parity_inject (0), [9] pkt_parity_inject (0)
    * - 0x0002
      - STATUS
      - RO
@@ -355,6 +355,18 @@ register changes nothing and is answered with status 3. The counters from 0x0010
 core reset. A count shows 2 to 3 core cycles after its event. LT_TAG,
 LT_DATA0 to LT_DATA3 and LT_STATUS are loaded by a link-table read, and
 LT_STATUS changes only then.
+
+While counter_hold is 1, the fourteen counters keep their values and count
+nothing, so that a host can read several of them as one consistent set. The
+host sets the bit, reads the counters it needs and clears the bit again. The
+core executes a register write in one core cycle and answers it at the end of
+that cycle. A count that would show in the second core cycle after the CTRL
+write is executed, or later, follows the new value of counter_hold, and an
+earlier count follows the old value. Every read sent after the response to a
+write of 1 therefore returns the same values. Events whose counts would show
+from the second cycle after the write that sets the bit up to the first cycle
+after the write that clears it are lost, and the counters never catch up on
+them. The core reset clears counter_hold.
 
 capture_en = 0 stops new packets, and a packet already being received
 finishes and is recorded. A packet whose access address was detected before

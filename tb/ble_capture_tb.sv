@@ -1029,6 +1029,43 @@ module ble_capture_tb;
     conclude_case(1'b0, 1'b1);
   endtask
 
+  // Counters after a core reset that follows packet drops. With rec_ready held low,
+  // buffer_full runs out of chunks and drops its 8 packets before any packet ends. The core is
+  // reset just after the last drop, while the other packets are still on the air, and every
+  // counter must read 0 after it. The rest of the case is not played.
+  task automatic reset_after_drops();
+    logic [31:0] drops = 0;
+    longint first_end = -1;
+    int expected_drops;
+
+    reset_all();
+    prepare_case("buffer_full");
+    expected_drops = case_info[InfoCounters];
+    foreach (sink.expected[k]) begin
+      if (first_end < 0 || sink.air_end(k) < first_end) begin
+        first_end = sink.air_end(k);
+      end
+    end
+    sink.ready_held_low = 1'b1;
+    fork
+      source.play();
+      begin
+        while (drops < expected_drops && source.position < first_end * 40) begin
+          host.read(RegSmpLost + 16'(PktDrop), drops);
+        end
+        if (drops != expected_drops) begin
+          fail($sformatf("PKT_DROP reads %0d before the first packet end of buffer_full, expected %0d", drops,
+                         expected_drops));
+        end
+        core_reset_pulse(source.frame_now(), 1'b0);
+        source.count = source.position;
+        sink.ready_held_low = 1'b0;
+      end
+    join
+    after_core_reset();
+    host.expect_read(RegSmpLost + 16'(DetCount), 32'h0, "DET_COUNT after a core reset on a silent band");
+  endtask
+
   // A core reset pulse, with a ring access arriving while the core is held
   task automatic core_reset_pulse(input longint frame, input bit access_in_reset);
     core_rst_n = 1'b0;
@@ -1180,6 +1217,7 @@ module ble_capture_tb;
       "core": begin
         run_core_resets();
         short_core_resets();
+        reset_after_drops();
       end
       "smp": run_smp_resets();
       "ring": run_ring_resets();
