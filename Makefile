@@ -3,7 +3,9 @@
 PYTHON   ?= python3
 YOSYS    ?= yosys
 OPENROAD ?= openroad
-THREADS  ?= 8
+# Release 1.2's database was built at 14 threads, and every stage's stamp
+# carries the count, so 14 rebuilds that database and another count does not.
+THREADS  ?= 14
 ROUTE_END_ITER ?= 64
 export ROUTE_END_ITER
 
@@ -19,7 +21,7 @@ PNR_SETUP := $(SETUP) build/setup/layer_rc.tcl
 SDC := constraints/ble_capture_func.sdc constraints/ble_capture_shift.sdc
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all setup synth floorplan pdn global place cts hold grt route eco final views handoff power-sources check test scan-sim signoff clean FORCE
+.PHONY: all setup synth floorplan pdn global place cts hold grt route eco final views handoff power-sources check test scan-sim signoff signoff-base clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -196,6 +198,65 @@ build/eco/ble_capture.odb: build/eco/inputs.sha256
 	  echo "antenna: $$(cat build/eco/antenna_after.count) nets over the ratio after the last round; sign-off's antenna check will fail" | tee -a build/eco/eco.rpt
 	$(call CLOCK_SLEW,build/eco/ble_capture.odb,build/eco/after.spef,build/eco/clock_slew.rpt,0.150)
 
+# Counter hold (CTRL bit 2), the ECO on release 1.2
+# The patch holds the RTL, bench and model changes. It is applied to a copy
+# of the sources in build/counter_hold/src, and the copy's design.json names
+# the patched files for the ECO's sign-off configuration. The copy is
+# synthesized alone, for equivalence, and never placed: the layout change
+# is the script eco/counter_hold/eco.py on release 1.2's final database,
+# which must first match the hashes recorded from release 1.2's build.
+HOLD := build/counter_hold
+HOLD_PATCH := eco/counter_hold/function.patch
+HOLD_TREES := rtl tb model tests/xcheck tests/scan
+
+.PHONY: counter-hold-src counter-hold-synth counter-hold-base counter-hold counter-hold-views
+
+counter-hold-src: $(HOLD)/design.json
+
+$(HOLD)/design.json: $(HOLD_PATCH) design.json eco/counter_hold/design.py $(shell find $(HOLD_TREES) -type f 2>/dev/null)
+	rm -rf $(HOLD)/src
+	mkdir -p $(HOLD)/src/tests
+	cp -r rtl tb model design.json $(HOLD)/src/
+	cp -r tests/xcheck tests/scan $(HOLD)/src/tests/
+	patch -p1 --no-backup-if-mismatch -s -d $(HOLD)/src < $(HOLD_PATCH)
+	$(PYTHON) eco/counter_hold/design.py design.json $(HOLD)/src > $@.new
+	mv $@.new $@
+
+counter-hold-synth: $(HOLD)/synth/ble_capture.v
+
+$(HOLD)/synth/inputs.sha256: $(HOLD)/design.json flow/synth.tcl $(SETUP) FORCE
+	$(call stamp,$(YOSYS_VERSION))
+
+$(HOLD)/synth/ble_capture.v: $(HOLD)/synth/inputs.sha256
+	mkdir -p $(HOLD)/setup
+	cp build/setup/kit.tcl $(HOLD)/setup/kit.tcl
+	FLOW_BUILD=$(HOLD) RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(HOLD)/design.json"))["files"]))')" \
+		$(YOSYS) -q -l $(HOLD)/synth/yosys.log -c flow/synth.tcl
+	@grep -E "Number of cells|Chip area" $(HOLD)/synth/stat.txt | head -2
+
+counter-hold-base: $(HOLD)/base.ok
+
+$(HOLD)/base.ok: build/final/ble_capture.gds eco/counter_hold/base.sha256
+	@mkdir -p $(@D)
+	sha256sum -c eco/counter_hold/base.sha256 > $@.new || { echo "the base is not release 1.2's database: hashes differ (eco/counter_hold/base.sha256)"; exit 1; }
+	mv $@.new $@
+
+counter-hold: $(HOLD)/final/ble_capture.gds
+
+$(HOLD)/final/inputs.sha256: $(HOLD)/base.ok build/final/ble_capture.odb eco/counter_hold/eco.py eco/counter_hold/route.tcl eco/counter_hold/finish.tcl eco/counter_hold/timing.tcl eco/counter_hold/patch.txt flow/setup.tcl flow/hold_wires.tcl flow/scale_spef.py flow/stream_gds.py $(SDC) $(PNR_SETUP) FORCE
+	$(call stamp,$(OPENROAD_VERSION) $(THREADS))
+
+$(HOLD)/final/ble_capture.gds: $(HOLD)/final/inputs.sha256
+	rm -f $@ $(HOLD)/final/ble_capture.odb $(HOLD)/final/rejected.odb
+	@mkdir -p $(HOLD)/final
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -python eco/counter_hold/eco.py > $(HOLD)/final/openroad.log 2>&1 || { tail -n 30 $(HOLD)/final/openroad.log; exit 1; }
+	test -f $(HOLD)/final/ble_capture.odb
+	$(OPENROAD_RUN) -log $(HOLD)/final/timing.log eco/counter_hold/timing.tcl
+	klayout -b -r flow/stream_gds.py -rd def_file=$(HOLD)/final/ble_capture.def -rd gds_file=$(HOLD)/final/partial.gds -rd kit=build/setup/kit.json
+	mv $(HOLD)/final/partial.gds $@
+	klayout -b -r flow/layout_image.py -rd layout_def=$(HOLD)/final/ble_capture.def -rd layout_png=$(HOLD)/final/ble_capture.png
+	$(OPENROAD) -no_init -no_splash -exit -python flow/unit_picture.py $(HOLD)/final/ble_capture.odb $(HOLD)/final/units.png --patch eco/counter_hold/patch.txt
+
 # Final database, GDS and checks of the routed design
 final: build/final/ble_capture.gds
 
@@ -210,15 +271,20 @@ build/final/ble_capture.gds: build/final/inputs.sha256
 	$(OPENROAD) -no_init -no_splash -exit -python flow/unit_picture.py build/final/ble_capture.odb build/final/units.png
 
 # Liberty views, one session for each corner
+# FINAL names the database that the views and the hand-off come from:
+# release 1.2's final stage by default, or the counter-hold ECO's
+# (make handoff FINAL=build/counter_hold/final).
+FINAL ?= build/final
+export FINAL
 VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),build/final/ble_capture_$(corner).lib build/final/ble_capture_$(corner).spef)
+views: $(foreach corner,$(VIEW_CORNERS),$(FINAL)/ble_capture_$(corner).lib $(FINAL)/ble_capture_$(corner).spef)
 
-build/final/ble_capture_%.lib: build/final/ble_capture_%.spef flow/timing_view.tcl
-	CORNER=$* $(OPENROAD_RUN) -log build/final/view_$*.log flow/timing_view.tcl
+$(FINAL)/ble_capture_%.lib: $(FINAL)/ble_capture_%.spef flow/timing_view.tcl
+	CORNER=$* $(OPENROAD_RUN) -log $(FINAL)/view_$*.log flow/timing_view.tcl
 
 # Parasitics at each corner's RC, scaled from the one extraction
-build/final/ble_capture_%.spef: build/final/ble_capture.gds flow/scale_spef.py
-	$(PYTHON) flow/scale_spef.py --corner $* build/final/ble_capture.spef $@
+$(FINAL)/ble_capture_%.spef: $(FINAL)/ble_capture.gds flow/scale_spef.py
+	$(PYTHON) flow/scale_spef.py --corner $* $(FINAL)/ble_capture.spef $@
 
 # Hand-off views
 # Each view is read back by the tool that takes it, and one that can't be
@@ -239,33 +305,33 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_READS) flow/handoff_manifest
 	$(PYTHON) flow/handoff_manifest.py --run "$(HANDOFF_RUN)" $(HANDOFF) > $@.new
 	mv $@.new $@
 
-$(HANDOFF)/ble_capture.gds $(HANDOFF)/ble_capture.v $(HANDOFF)/ble_capture_pg.v: $(HANDOFF)/%: build/final/ble_capture.gds
+$(HANDOFF)/ble_capture.gds $(HANDOFF)/ble_capture.v $(HANDOFF)/ble_capture_pg.v: $(HANDOFF)/%: $(FINAL)/ble_capture.gds
 	@mkdir -p $(@D)
-	cp build/final/$* $@
+	cp $(FINAL)/$* $@
 
-$(HANDOFF)/ble_capture_%.lib: build/final/ble_capture_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/ble_capture_%.spef: build/final/ble_capture_%.spef
+$(HANDOFF)/ble_capture_%.lib: $(FINAL)/ble_capture_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/ble_capture.lef: build/final/ble_capture.gds flow/handoff_lef.py
+$(HANDOFF)/ble_capture_%.spef: $(FINAL)/ble_capture_%.spef
 	@mkdir -p $(@D)
-	$(OPENROAD) -no_init -no_splash -exit -python flow/handoff_lef.py build/final/ble_capture.odb $@
+	cp $< $@
 
-$(HANDOFF)/ble_capture_%.sdc: build/final/ble_capture.gds constraints/ble_capture_%.sdc flow/handoff_sdc.tcl
+$(HANDOFF)/ble_capture.lef: $(FINAL)/ble_capture.gds flow/handoff_lef.py
+	@mkdir -p $(@D)
+	$(OPENROAD) -no_init -no_splash -exit -python flow/handoff_lef.py $(FINAL)/ble_capture.odb $@
+
+$(HANDOFF)/ble_capture_%.sdc: $(FINAL)/ble_capture.gds constraints/ble_capture_%.sdc flow/handoff_sdc.tcl
 	@mkdir -p $(@D)/log
 	MODE=$* $(OPENROAD_RUN) -log $(@D)/log/sdc_$*.log flow/handoff_sdc.tcl
 
-$(HANDOFF)/clock_layers.rpt: build/final/ble_capture.gds flow/clock_layer_report.py flow/check_clock_layers.py
+$(HANDOFF)/clock_layers.rpt: $(FINAL)/ble_capture.gds flow/clock_layer_report.py flow/check_clock_layers.py
 	@mkdir -p $(@D)
-	$(OPENROAD) -no_init -no_splash -exit -python flow/clock_layer_report.py build/final/ble_capture.odb $@
+	$(OPENROAD) -no_init -no_splash -exit -python flow/clock_layer_report.py $(FINAL)/ble_capture.odb $@
 
-$(HANDOFF)/integration_tables.rst: build/final/ble_capture.gds flow/integration_tables.py
+$(HANDOFF)/integration_tables.rst: $(FINAL)/ble_capture.gds flow/integration_tables.py
 	@mkdir -p $(@D)
-	$(OPENROAD) -no_init -no_splash -exit -python flow/integration_tables.py build/final/ble_capture.odb $@ --run "$(or $(HANDOFF_RUN),not named)"
+	$(OPENROAD) -no_init -no_splash -exit -python flow/integration_tables.py $(FINAL)/ble_capture.odb $@ --run "$(or $(HANDOFF_RUN),not named)"
 
 # Read-back
 $(HANDOFF)/read/gds.log: $(HANDOFF)/ble_capture.gds $(HANDOFF)/ble_capture.lef flow/handoff_gds.py
@@ -317,9 +383,19 @@ power-sources: signoff/power_sources.toml
 signoff/power_sources.toml: build/pdn/ble_capture.odb flow/power_sources.py
 	$(OPENROAD) -no_init -no_splash -exit -python flow/power_sources.py $< $@
 
-# Sign-off: the signoff command on the routed design, then the project's own
-# checks. Both run to the end, and a failure of either fails the target.
-signoff: final views signoff/power_sources.toml
+# Sign-off of release 1.3: the counter-hold ECO's configuration on the
+# patched database, then the project's own checks on that database and the
+# patched sources. Both run to the end, and a failure of either fails the
+# target. signoff-base runs release 1.2's configuration on its database.
+signoff: counter-hold counter-hold-synth signoff/power_sources.toml
+	@mkdir -p build/signoff
+	signoff run signoff/counter_hold.toml -j $(THREADS) > build/signoff/counter_hold.log 2>&1; echo $$? > build/signoff/counter_hold.status
+	OWN_DATABASE=$(HOLD)/final/ble_capture.odb OWN_RUN=counter_hold SOURCE_ROOT=$(HOLD)/src OWN_PATCH=eco/counter_hold/patch.txt \
+		tests/own_checks.sh; echo $$? > build/own_counter_hold/status
+	@tail -n 40 build/signoff/counter_hold.log
+	@test "$$(cat build/signoff/counter_hold.status)" = 0 && test "$$(cat build/own_counter_hold/status)" = 0
+
+signoff-base: final views signoff/power_sources.toml
 	@mkdir -p build/signoff
 	signoff run signoff/ble_capture.toml -j $(THREADS) > build/signoff/run.log 2>&1; echo $$? > build/signoff/run.status
 	tests/own_checks.sh; echo $$? > build/own/status
@@ -327,6 +403,6 @@ signoff: final views signoff/power_sources.toml
 	@test "$$(cat build/signoff/run.status)" = 0 && test "$$(cat build/own/status)" = 0
 
 clean:
-	rm -rf build/setup build/synth build/floorplan build/pdn build/global build/place build/cts build/hold build/grt build/route build/eco build/final
+	rm -rf build/setup build/synth build/floorplan build/pdn build/global build/place build/cts build/hold build/grt build/route build/eco build/final build/counter_hold
 
 FORCE:

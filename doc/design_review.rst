@@ -562,3 +562,76 @@ changed. No requirement was eased.
      - No area-reduction target. Cell area with the spares stays at or
        below release 1.1's, and the job is power recovery.
      - cell_area_um2 of run release-7 in the README's release table.
+
+Review of the counter-hold ECO
+------------------------------
+
+Before release 1.3, one reviewer who had no part in the job read its text
+against the requirements and the plan and reported the faults below. Each
+was checked against the project's files, and the job was changed. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER1
+     - The base cannot be shown to be release 1.2. Release-7 ran at 14
+       threads and recorded no hashes, while the Makefile's default was 8
+       threads and every stage's stamp carries the count, so a plain
+       ``make signoff`` would rebuild another layout, and the frozen check
+       would compare the ECO with a base that was never made.
+     - high
+     - The Makefile's default is 14 threads. The rebuilt base gives
+       release-7's printed figures to the last digit, the SHA-256 of its
+       synthesized netlist, final DEF, final netlist and GDS are kept in
+       eco/counter_hold/base.sha256, and the ECO stage stops unless its
+       base gives the same hashes.
+     - Run base-1 (slack, power, size and placement against release-7);
+       the hash check in every ECO build.
+   * - ER2
+     - A counter-hold run would be a thirteenth plusargs entry, and the
+       design check allows twelve. The twelve runs already take close to
+       the 40 s allowed.
+     - medium
+     - The counter-hold sequence is part of the regs run and the held core
+       reset part of the core resets run. The runs were timed again.
+     - The design and bench checks of the ECO's configuration; the timed
+       runs in runs/eco-counter-hold.rst.
+   * - ER3
+     - The survivor numbers named in the job were stale, a monitor inside
+       dft40 is not allowed in the top bench, unit benches do not count,
+       and the all-modules score sat exactly at its bar, so one surviving
+       mutant of the new logic would fail the check.
+     - medium
+     - Survivors are taken from the ECO configuration's own sample. Mutants
+       inside dft40 keep their measured argument. Hand-made mutants of the
+       new logic are each caught by the bench.
+     - The mutants check of the ECO's configuration (27 of 30, 17 of 20).
+   * - ER4
+     - The own checks would judge the base: the four-state check simulates
+       rtl/, and the layout checks name the base's database and its
+       sign-off parasitics.
+     - medium
+     - tests/own_checks.sh takes the database, the sign-off run, the source
+       tree and the patch list. ``make signoff`` runs it on the ECO's
+       database and the patched sources. The placed density stays the
+       placement stage's figure, since the ECO moves no cell (frozen
+       placement).
+     - The own checks of the release run, each naming what it read.
+   * - ER5
+     - The nearest leaf clock net can already carry the Liberty fanout of
+       8 that sign-off enforces, so a ninth sink fails electrical in every
+       mode and corner. Reset and data nets are held to 8 loads by repair
+       too.
+     - medium
+     - The spare flop takes a staging-clock leaf with 6 loads and a reset
+       net with 6. The ECO stage stops on a tapped net over 8 loads and
+       reports every tapped net's loads before and after.
+     - The electrical check of the ECO's configuration; the tapped-net
+       table in runs/eco-counter-hold.rst.

@@ -1725,23 +1725,66 @@ squares over 90% as without spares (runs/spares-1.rst).
 The floorplan and scan check (flow/check_floorplan.py) leaves spare_* cells
 out of its flip-flop, scan and chain checks, because the spare flops are
 plain flops on no chain by design. It holds them to checks of their own: 78
-complete groups, every input on a tie of the spares, every spare flop off the
-chains, dont_touch on the logic and ties and not on the flops, and every
-register within 150 um of a group. So that the check still fails on an
+complete groups, every input of an unused spare on a tie of the spares, every
+spare flop off the chains, dont_touch on the logic and ties and not on the
+flops, and every register within 150 um of a group. A spare is used once an
+input has left its ties. Given an ECO's patch list (--patch), the check fails
+on a used spare that the list lacks or a listed one still on its ties, and
+names the register that each used spare flop stands for by the net on its Q.
+tests/scan/unlisted_spare.py drops the used flop from a copy of the list and
+expects the check to fail. So that the check still fails on an
 unchained functional flop, it also follows each chain in the netlist from its
 scan_in port instead of only counting the stitch report.
 tests/scan/unchained.py takes one flop off its chain in a copy of a database
 and expects the check to fail.
 
-A metal-only change that needs a flop cuts the tie connection of the spare
-flop's CLK and RESET_B and wires CLK to the nearest leaf clock net (a
-clknet_* net of the tree builder) and RESET_B to the reset net of the unit
-whose logic it joins (for example recb_reset_n, the output of u_rst_recb), on
-the existing metal layers. D and Q are wired to the changed logic in the same
-way. The new flop is on no scan chain, so the chains and the shift
-simulation stay as they are, and the flop is not reached by scan. A spare
-gate is used the same way, and the inputs that it does not need stay on their
-tie.
+A metal-only change that needs a flop cuts the tie connections of a spare
+flop and wires CLK to a leaf clock net of the register's own clock with 7
+loads or fewer, RESET_B to the reset net of the unit whose logic it joins,
+and D and Q to the changed logic, on the existing metal layers. The new flop
+is on no scan chain, so the chains and the shift simulation stay as they are,
+and the flop is not reached by scan. A spare gate is used the same way, and
+the inputs that it does not need stay on their tie.
+
+Release 1.3 adds CTRL bit 2 (counter_hold) in this way, in spare group 9 at
+x 343 to 391 um, y 404 to 454 um. Group 9 is the nearest group to the
+register file whose four tie nets lie on Metal1 to Metal3 alone, so they
+could be routed again whole without touching Metal4. The patch list
+(eco/counter_hold/patch.txt) gives each pin's new net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Spare cell
+     - Library cell
+     - Stands for
+   * - spare_9_flop_0
+     - sg13g2_dfrbpq_1
+     - register u_regs.counter_hold, on a staging_clk leaf and the register
+       file's reset
+   * - spare_9_mux_0
+     - sg13g2_mux2_1
+     - its load on a CTRL write (command_data[2], else the register)
+   * - spare_9_and_or_0, spare_9_inverter_0
+     - sg13g2_a21oi_1, sg13g2_inv_1
+     - CTRL read-back bit 2, added into read_value[2] for read source 17
+   * - spare_9_inverter_1, spare_9_nor_0, spare_9_strong_buffer_0
+     - sg13g2_inv_1, sg13g2_nor2_1, sg13g2_buf_4
+     - the counter clock gate's enable, held low while counter_hold is 1;
+       the buffer drives the 230 um to the gate
+
+The ECO script (eco/counter_hold/eco.py) works on release 1.2's final
+database and changes no cell. A net that gains a pin keeps its wire and gets
+a branch from the pin to a port in the middle of one of its Metal2 or Metal3
+segments, so its wire on Metal4 and above stays as it was. A net that loses a
+pin loses the via at that pin and the lower-layer wire left dangling. A net
+whose wire lies on Metal1 to Metal3 alone, such as the used group's tie nets,
+is routed again whole. Signal nets on Metal1 to Metal3 alone with metal
+within 2 um of a new pin are left to the router, which may move them. Every
+other net is held as fixed metal while the new nets and branches are routed
+on Metal2 and Metal3, and the fill of Metal1 to
+Metal3 is taken out and put in again on those layers alone.
 
 Clock structure
 ---------------

@@ -84,6 +84,20 @@ def trace_chain(net):
     return reached
 
 
+def read_patch(path):
+    """Spare cells of an ECO's patch list, each with its pins' new connections."""
+    if not Path(path).is_file():
+        sys.exit(f"check_floorplan: no patch list {path}")
+    listed = {}
+    for line in open(path):
+        fields = line.split()
+        if fields and not fields[0].startswith("#") and fields[0].startswith(SPARE_PREFIX):
+            if len(fields) < 4:
+                sys.exit(f"check_floorplan: patch list line not understood: {line.strip()}")
+            listed.setdefault(fields[0], {})[fields[1]] = fields[3]
+    return listed
+
+
 def synthesized_area(stat):
     text = Path(stat).read_text()
     match = re.search(r"Chip area for module '\\ble_capture':\s*([\d.]+)", text)
@@ -93,10 +107,19 @@ def synthesized_area(stat):
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: check_floorplan.py DATABASE [STAT]")
-    path = sys.argv[1]
-    stat = sys.argv[2] if len(sys.argv) > 2 else "build/synth/stat.txt"
+    arguments = sys.argv[1:]
+    patch = None
+    if "--patch" in arguments:
+        at = arguments.index("--patch")
+        if at + 1 >= len(arguments):
+            sys.exit("usage: check_floorplan.py DATABASE [STAT] [--patch PATCH_LIST]")
+        patch = arguments[at + 1]
+        del arguments[at:at + 2]
+    if not arguments:
+        sys.exit("usage: check_floorplan.py DATABASE [STAT] [--patch PATCH_LIST]")
+    path = arguments[0]
+    stat = arguments[1] if len(arguments) > 1 else "build/synth/stat.txt"
+    listed = read_patch(patch) if patch else {}
     if not Path(path).is_file():
         sys.exit(f"check_floorplan: no database {path}")
     db = odb.read_db(odb.dbDatabase.create(), path)
@@ -344,12 +367,31 @@ def main():
     incomplete = sorted(name for name, members in groups.items()
                         if Counter(inst.getMaster().getName() for inst in members) != Counter(SPARE_GROUP))
     check("every spare group complete", not incomplete, f"{incomplete[:3]}")
-    open_inputs = [f"{inst.getName()}/{term.getMTerm().getName()}" for inst in spares for term in inst.getITerms()
-                   if term.isInputSignal() and not any(driver.getInst().getName().startswith(SPARE_PREFIX)
-                                                       and driver.getInst().getMaster().getName().startswith("sg13g2_tie")
-                                                       for driver in (term.getNet().getITerms() if term.getNet() else [])
-                                                       if driver.isOutputSignal())]
-    check("every spare input on a spare tie", not open_inputs, f"{len(open_inputs)} not, {open_inputs[:3]}")
+    # A spare is used once any of its inputs has left its group's ties. Every
+    # used spare must be in the ECO's patch list, and each used spare flop
+    # names the register that it stands for (the net on its Q).
+    def off_tie(term):
+        return term.isInputSignal() and not any(driver.getInst().getName().startswith(SPARE_PREFIX)
+                                                and driver.getInst().getMaster().getName().startswith("sg13g2_tie")
+                                                for driver in (term.getNet().getITerms() if term.getNet() else [])
+                                                if driver.isOutputSignal())
+    used = {inst.getName() for inst in spares if any(off_tie(term) for term in inst.getITerms())}
+    open_inputs = [f"{inst.getName()}/{term.getMTerm().getName()}" for inst in spares if inst.getName() not in used
+                   for term in inst.getITerms() if off_tie(term)]
+    check("every unused spare input on a spare tie", not open_inputs, f"{len(open_inputs)} not, {open_inputs[:3]}")
+    unlisted = sorted(used - set(listed))
+    check("every used spare in the patch list", not unlisted, f"{len(used)} used, {len(unlisted)} not listed {unlisted[:3]}")
+    idle = sorted(set(listed) - used)
+    check("every listed spare used", not idle, f"{len(listed)} listed, {idle[:3]} still on ties")
+    for name in sorted(used):
+        inst = block.findInst(name)
+        if inst.getMaster().isSequential():
+            register = listed.get(name, {}).get("Q")
+            q_net = inst.findITerm("Q").getNet()
+            check(f"used spare flop {name} stands for {register}", register is not None and q_net is not None
+                  and q_net.getName() == register, f"Q on {q_net.getName() if q_net else 'no net'}")
+        else:
+            print(f"used spare {name} ({inst.getMaster().getName()})")
     spare_flops = [inst for inst in spares if inst.getMaster().isSequential()]
     on_chain = [inst.getName() for inst in spare_flops if inst.getName() in chained
                 or (inst.findITerm("SCD") is not None and inst.findITerm("SCD").getNet() is not None)]

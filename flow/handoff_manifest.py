@@ -13,7 +13,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scale_spef import CAPACITANCE_SCALE  # noqa: E402
 
-DATABASE = "build/final/ble_capture.odb"
+DATABASE = os.environ.get("FINAL", "build/final") + "/ble_capture.odb"
 LONG_LIFE = "build/setup/long_life.sdc"
 KIT = "build/setup/kit.json"
 MODES = ("func", "shift")

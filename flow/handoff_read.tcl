@@ -3,6 +3,7 @@
 source build/setup/kit.tcl
 set view $::env(VIEW)
 set out build/handoff
+set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "build/final"}]
 
 proc fail {message} {
     puts "handoff_read: FAIL $message"
@@ -31,7 +32,7 @@ proc read_kit_lefs {} {
 # Pins of the final DEF
 proc def_pins {} {
     set pins {}
-    set source [open build/final/ble_capture.def]
+    set source [open $::final/ble_capture.def]
     set inside 0
     while {[gets $source line] >= 0} {
         if {[string match "PINS *" $line]} {
@@ -47,7 +48,7 @@ proc def_pins {} {
 }
 
 proc def_die {} {
-    set source [open build/final/ble_capture.def]
+    set source [open $::final/ble_capture.def]
     while {[gets $source line] >= 0} {
         if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
             close $source
@@ -55,7 +56,7 @@ proc def_die {} {
         }
     }
     close $source
-    fail "no DIEAREA in build/final/ble_capture.def"
+    fail "no DIEAREA in $::final/ble_capture.def"
 }
 
 switch $view {
@@ -165,7 +166,7 @@ switch $view {
     spef {
         source flow/setup.tcl
         set corner $::env(CORNER)
-        read_db build/final/ble_capture.odb
+        read_db $::final/ble_capture.odb
         quiet { read_spef $out/ble_capture_$corner.spef }
 
         # Every driver with a load must be annotated; the others are
@@ -191,7 +192,7 @@ switch $view {
     sdc {
         source flow/setup.tcl
         set mode $::env(MODE)
-        read_db build/final/ble_capture.odb
+        read_db $::final/ble_capture.odb
         set ::clock_tree_built 1
         quiet { read_sdc $out/ble_capture_$mode.sdc }
         set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]

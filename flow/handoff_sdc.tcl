@@ -5,10 +5,11 @@
 source flow/setup.tcl
 set mode $::env(MODE)
 set out build/handoff
+set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "build/final"}]
 
-read_db build/final/ble_capture.odb
+read_db $final/ble_capture.odb
 set ::clock_tree_built 1
-read_spef build/final/ble_capture.spef
+read_spef $final/ble_capture.spef
 
 # The mode's own file, with the test inputs as the mode sets them. Port
 # delays then become fixed values against a reference register clock pin,

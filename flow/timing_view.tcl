@@ -4,7 +4,7 @@
 
 source build/setup/kit.tcl
 set corner $::env(CORNER)
-set out build/final
+set out [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "build/final"}]
 
 read_lef $kit(tech_lef)
 read_lef $kit(cell_lef)

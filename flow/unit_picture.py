@@ -1,6 +1,6 @@
 """Picture of a placed or routed ble_capture: macros, the cells of each unit in its colour, spare cells and the clock trunk.
 
-Run inside OpenROAD: openroad -python flow/unit_picture.py DATABASE IMAGE
+Run inside OpenROAD: openroad -python flow/unit_picture.py DATABASE IMAGE [--patch PATCH_LIST]
 """
 
 import sys
@@ -18,6 +18,7 @@ MACRO = (120, 120, 120)
 TRUNK = (0, 0, 0)
 OTHER = (190, 190, 190)
 SPARE = (230, 0, 200)
+USED_SPARE = (0, 200, 220)
 # West units in blues, the filter bank and DFT in greens, demod in orange,
 # the matcher and learner in reds and purples, the record builder in brown
 UNITS = {
@@ -41,8 +42,14 @@ def colour_of(name):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: unit_picture.py DATABASE IMAGE")
+    if len(sys.argv) not in (3, 5) or (len(sys.argv) == 5 and sys.argv[3] != "--patch"):
+        sys.exit("usage: unit_picture.py DATABASE IMAGE [--patch PATCH_LIST]")
+    used = set()
+    if len(sys.argv) == 5:
+        for line in open(sys.argv[4]):
+            fields = line.split()
+            if fields and not fields[0].startswith("#") and fields[0].startswith("spare_"):
+                used.add(fields[0])
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
     block = db.getChip().getBlock()
@@ -103,12 +110,17 @@ def main():
                 if iterm.isOutputSignal():
                     box(iterm.getInst().getBBox(), TRUNK, grow=1)
                     drawn += 1
-    # Spares last and a pixel larger, so that no unit hides them
+    # Spares last and a pixel larger, so that no unit hides them; used
+    # spares of an ECO two pixels larger, in cyan
     for inst in spares:
-        box(inst.getBBox(), SPARE, grow=1)
+        if inst.getName() not in used:
+            box(inst.getBBox(), SPARE, grow=1)
+    for inst in spares:
+        if inst.getName() in used:
+            box(inst.getBBox(), USED_SPARE, grow=2)
     image.write(sys.argv[2])
     print(f"unit picture {sys.argv[2]}: {WIDTH} x {height} px, {counts.get(True, 0)} unit cells, "
-          f"{counts.get(False, 0)} other cells, {len(spares)} spare cells, {len(trunk)} trunk nets ({drawn} shapes)")
+          f"{counts.get(False, 0)} other cells, {len(spares)} spare cells ({len(used)} used), {len(trunk)} trunk nets ({drawn} shapes)")
 
 
 main()
