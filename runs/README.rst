@@ -650,3 +650,30 @@ that change do not compare.
      - 0
      - not run
      - 106.34 mW, 1,577,015 um2; electrical FAIL (two gated-tree roots with a fanout of 32), fixed by the split in 370f93a (runs/release-7.rst)
+   * - base-1
+     - 1efbdf8 (flow 370f93a)
+     - make final views at 14 threads from a clean clone; slack, power, size and placement checks
+     - +0.158
+     - 0.0
+     - +0.022
+     - 0
+     - not run
+     - release-7's printed figures to the last digit (0.15848, 0.021745, 106.34 mW, 1,578,169 um2, 63,039 cells); SHA-256 of netlists, DEF and GDS kept as the ECO's base (runs/eco-counter-hold.rst)
+   * - counter-hold-1 to -7
+     - patch (ECO on base-1 or candidate-1)
+     - ECO stage rounds
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - up to 73 markers
+     - whole reroute reached Metal4 and Metal5; branches to ports, held tie nets of groups 5 and 6 over used pins, a short beside group 6, 0.77 ns slew at the counter gate (runs/eco-counter-hold.rst)
+   * - counter-hold-8
+     - patch (ECO on base-1)
+     - ECO stage to GDS at 14 threads, 10 min 25 s
+     - +0.1585
+     - 0.0
+     - +0.0218
+     - n/a
+     - 0 router markers
+     - 7 spare cells of group 9, 18 nets routed or extended, 2,094 um of wire on Metal1 to Metal3, nothing changed on Metal4 and above (runs/eco-counter-hold.rst)
