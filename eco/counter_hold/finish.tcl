@@ -41,7 +41,4 @@ foreach layer [dict keys $fill_before] {
 
 write_db $out/ble_capture.odb
 write_def $out/ble_capture.def
-write_verilog $out/ble_capture.v
-write_verilog -include_pwr_gnd $out/ble_capture_pg.v
-write_abstract_lef -bloat_occupied_layers $out/ble_capture.lef
 close [open $out/finish.done w]

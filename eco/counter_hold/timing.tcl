@@ -1,6 +1,6 @@
-# Counter hold: parasitics and timing of the patched database, in a session
-# of its own (the ECO session's timing graph still held the branch ports that
-# it had removed, and stopped with ORD-2008)
+# Counter hold: netlists, parasitics and timing of the patched database, in a
+# session of its own (the ECO session's timing graph still held the branch
+# ports that it had removed, and stopped with ORD-2008)
 
 source flow/setup.tcl
 set out build/counter_hold/final
@@ -16,6 +16,13 @@ set_dont_use $kit(dont_use)
 set ::clock_tree_built 1
 read_sdc constraints/ble_capture_func.sdc
 set_layers
+
+# Netlists and abstract
+# Written here from a fresh read of the database. The ECO session's netlist
+# still listed the branch ports that it had removed (candidate-2).
+write_verilog $out/ble_capture.v
+write_verilog -include_pwr_gnd $out/ble_capture_pg.v
+write_abstract_lef -bloat_occupied_layers $out/ble_capture.lef
 
 # Parasitics and timing
 # Extracted as the final stage extracts, with the SPEF's date fixed.
