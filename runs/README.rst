@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that decided something is listed here, failed ones too. Each has a
-short record beside this file. signoff.csv holds the figures of the
-candidate build of release 1.2 (commit d8c4112, built at 14 threads),
+short record beside this file. signoff.csv holds, under ble_capture, the
+figures of the candidate build of release 1.2 (commit d8c4112, built at 14
+threads), and under counter_hold those of run candidate-2 of the ECO,
 written by ``signoff run --only
 bench,size,placement,routing,power,slack,exceptions,constrained --record``
 on that build. Timing is at the
@@ -677,3 +678,21 @@ that change do not compare.
      - n/a
      - 0 router markers
      - 7 spare cells of group 9, 18 nets routed or extended, 2,094 um of wire on Metal1 to Metal3, nothing changed on Metal4 and above (runs/eco-counter-hold.rst)
+   * - candidate-2
+     - patch (ECO of 6f26e08 on base-1)
+     - make signoff of the ECO's configuration and own checks
+     - +0.158
+     - 0.0
+     - +0.022
+     - 0
+     - 0 (3 of 3 decks)
+     - SIGNOFF FAIL, 30 passed, record failed (no counter_hold row, written after); frozen PASS with 0 cells added, removed, resized or moved and 21 nets rerouted; own placed_density FAIL (111) (runs/eco-counter-hold.rst)
+   * - counter-hold-9
+     - patch (ECO of 063638f on base-1)
+     - ECO stage again with the netlists written in the timing session; make handoff
+     - +0.1585
+     - 0.0
+     - +0.0218
+     - n/a
+     - not run
+     - database, DEF, GDS and SPEF equal to candidate-2's; every hand-off view read back (runs/eco-counter-hold.rst)

@@ -334,3 +334,103 @@ standing for u_regs.counter_hold, every unused spare input on its tie.
 tests/scan/unlisted_spare.py, which drops the flop from a copy of the list,
 saw the check fail ("FAIL every used spare in the patch list: 7 used, 1 not
 listed").
+
+Sign-off of the ECO (run candidate-2)
+-------------------------------------
+
+``make signoff`` in the working build of 6f26e08 (base-1 plus
+counter-hold-8), 10:06 to 11:18 UTC: the signoff command on
+signoff/counter_hold.toml, then the own checks on the ECO's database::
+
+    PASS  frozen       16 of 16 items passed, 349 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  equiv        6 of 6 items passed, 174 s
+    PASS  drc          3 of 3 items passed, 4210 s
+    PASS  goals        7 of 7 items passed, 0 s
+            note: nets_rerouted = 21, with no bound
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for counter_hold: run once with --record, and commit it
+    SIGNOFF FAIL counter_hold (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every other check passed: lock, design, bench, gatesim, coverage, mutants,
+rtl, structure, crossings, placement, macros, grid, routing, antenna, power,
+ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and size. The record then got its counter_hold rows with
+``signoff run signoff/counter_hold.toml --only
+bench,size,placement,routing,power,slack,exceptions,constrained --record`` on
+the same build (runs/signoff.csv); the release run must compare against them
+and pass. Own checks: four_state, unit_12_cycle (patched sources),
+long_life, floorplan_scan, scan_shift, clock_layers and clock_skew PASS;
+placed_density FAIL with 111 squares, as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.2 (release-7)
+     - ECO (candidate-2)
+   * - cells_added, removed, resized, moved
+     - n/a
+     - 0, 0, 0, 0
+   * - nets_rerouted
+     - n/a
+     - 21
+   * - func setup slow / typical / fast, ns
+     - +0.1585 / +1.9144 / +2.5694
+     - +0.1585 / +1.9142 / +2.5689
+   * - func hold slow / typical / fast, ns
+     - +0.1024 / +0.0611 / +0.0218
+     - +0.1024 / +0.0611 / +0.0218
+   * - shift setup slow, hold fast, ns
+     - +17.403, +0.0217
+     - +17.403, +0.0217
+   * - clock-pin slew at typical (clocks check)
+     - 59.8 ps
+     - 59.2 ps
+   * - core_clk skew slow / fast (own check)
+     - 0.323 / 0.137 ns
+     - 0.323 / 0.137 ns
+   * - core_clk latest insertion slow / fast
+     - 2.571 / 1.162 ns
+     - 2.571 / 1.162 ns
+   * - power_mw (sustained workload)
+     - 106.34
+     - 106.34
+   * - IR drop VSS
+     - 0.17% (2.09 mV)
+     - 0.174% (2.088 mV)
+   * - cell_area_um2
+     - 1,578,169
+     - 1,578,169
+   * - synth_cells
+     - 63,039
+     - 63,230 (the patched RTL synthesized alone)
+   * - mutants, all / control
+     - 26 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - placed density (own check)
+     - 111 squares
+     - 111 squares (no cell moved)
+
+Release-7's clock-pin slew of 59.8 ps is the flow's figure after its ECO;
+59.2 ps is the signoff command's clock_slew_ps on the ECO's database. The
+synth_cells figure is 191 cells over release 1.2's, not "within a few": it
+counts the copy synthesized alone, whose changed cones ABC maps afresh,
+while the layout keeps release 1.2's 89,915 placed cells.
+
+Repeat and hand-off (run counter-hold-9)
+----------------------------------------
+
+After candidate-2 the netlists and the abstract are written in the timing
+session (the ECO session's netlist still listed the five branch ports that
+it had removed, and ``make handoff`` failed its read-back on it). The stage
+ran again from base-1 in a second build folder at 14 threads: its database,
+DEF, GDS and SPEF have the same SHA-256 as candidate-2's (odb fe568dcf...,
+GDS a41a78ea...), so the sign-off above holds for it. ``make handoff
+FINAL=build/counter_hold/final HANDOFF_RUN=counter-hold-9`` built every view
+and each read back. Against release 1.2's views: the abstract is the same
+file, the Liberty views have the same arcs with values at most 0.11 ps
+apart, the netlist has the same 201,228 instances and seven new nets, and the
+GDS differs on Metal1 to Metal3, Via1 and Via2 only (the frozen check holds
+Via3 to TopMetal2 and the base layers).

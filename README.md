@@ -24,6 +24,16 @@ release-7 (runs/release-7.rst), gave **SIGNOFF PASS, 30 passed** from the signof
 signed off because the own placed-density check still fails, as listed below. Releases 1.1 (commit
 1e4ce2c, run release-6) and 1.0 (commit ea94990, run release-3) also passed the signoff command.
 
+**Release 1.3 is built but not released.** It adds CTRL bit 2 (counter_hold), which holds the
+fourteen event counters so that a host can read them as one consistent set (doc/interface.rst), as
+a metal-only ECO on release 1.2's layout: seven spare cells of group 9, connected on Metal1 to Metal3
+and Via1 and Via2, with every layer from Via3 up and every cell as release 1.2 made them
+(runs/eco-counter-hold.rst). The base was rebuilt at 14 threads and gave release-7's figures to the
+last digit (run base-1), and its hashes are kept in eco/counter_hold/base.sha256. The first sign-off
+of the ECO's configuration, run candidate-2 of commit 6f26e08, is summarized below; the release
+run from a clean clone of the release commit, its record (`--record`) and its hand-off have not been
+made, so the figures in the table below are still release 1.2's.
+
 Release 1.2 recovers power at the same function, period, outline and margins. Thirteen clock gates
 in the record builder, the register file, the learner and the matcher stop the clock of 3,486
 registers that load rarely, the tree builder places fewer buffers and no dummy loads, and the
@@ -92,6 +102,32 @@ four-state reset check; constraints for func and shift with the long-life view (
 structure placed by query; the power grid; eight scan chains; the clock trees with the double-width
 rule; the floorplan and scan check; and the hand-off views by `make handoff`, each read back.
 
+Release 1.3, not yet released (run candidate-2 of 6f26e08, `make signoff` in the working build):
+
+- The signoff command on signoff/counter_hold.toml gave **SIGNOFF FAIL, 30 passed; failed: record**
+  (no counter_hold row in runs/signoff.csv yet). frozen passed (cells added, removed, resized and
+  moved all 0; nets_rerouted 21), and so did equiv, rtl, gatesim, DRC, LVS, slack, electrical,
+  mutants (27 of 30, 17 of 20) and coverage. The record rows were then written from the same build.
+  Own checks: seven PASS, placed_density FAIL (111 squares, unchanged).
+- Figures of candidate-2 against release-7: func setup +0.1585 / +1.9142 / +2.5689 ns, hold
+  +0.1024 / +0.0611 / +0.0218 ns, clock-pin slew 59.2 ps at typical, core skew 0.323 / 0.137 ns and
+  insertion 2.571 / 1.162 ns, 106.34 mW, IR 0.17% on VSS, 1,578,169 um2 of cells. The new paths
+  have +0.378 ns setup and +0.207 ns hold at worst.
+- Open before the release: `make signoff` from a clean clone of the release commit (it rebuilds
+  the base, which must meet the kept hashes, applies the ECO and signs it off), `--record` from that
+  build (the rows in runs/signoff.csv come from candidate-2), the hand-off views from it, and
+  `--release` if nothing is open. The hand-off was built from run counter-hold-9, a repeat of the
+  ECO stage after its netlists moved to the timing session (candidate-2's netlist still listed the
+  ECO's temporary branch ports); its database and GDS equal candidate-2's bit for bit, and every
+  view read back.
+- The patched RTL synthesizes to 63,240 cells in Yosys's count against 63,049 for release 1.2,
+  since ABC maps the changed cones afresh; the layout has exactly release 1.2's cells.
+- No mutant of the new logic is in the sample, so ten hand-made ones were run: nine are caught, and
+  the tenth only drops the old reset term of the counter clock gate's enable, which the counters'
+  asynchronous reset makes invisible at the ports. Survivors 99 and 110 are argued equivalent at the
+  ports (99 by a proof that is not part of the repository, 110 by argument only).
+- CTRL bit 2 and the seven used spares are not reached by scan (doc/integration.rst).
+
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off), Yosys with read_slang, OpenROAD,
@@ -110,14 +146,23 @@ $PDK_ROOT. The ORFS platform files in $FLOW_HOME are read in place for the cell 
     make final                # final database, netlists, SDC, SPEF scaled to each corner, the GDS
     make views                # Liberty views, one corner a session
     make handoff              # hand-off views in build/handoff, each read back, listed in MANIFEST.txt
-    make signoff              # everything from a clean checkout, the signoff command and the own checks
+    make counter-hold-src     # the counter-hold patch applied to a copy of the sources (build/counter_hold/src)
+    make counter-hold-synth   # that copy synthesized alone, for equivalence
+    make counter-hold         # release 1.2's database, checked by its hashes, then the metal-only ECO
+    make signoff              # everything from a clean checkout: the ECO's sign-off and the own checks on it
+    make signoff-base         # release 1.2's sign-off configuration on its own database
+    make handoff FINAL=build/counter_hold/final   # hand-off views of the ECO's database
     make scan-sim             # shift through every scan chain of the placed database
     signoff run signoff/ble_capture.toml --only lock,design,bench,mutants,coverage
 
-`make test` is the test command that CI calls. `.ci/run` also runs the function checks above, the
-flow through global placement, the early sign-off on the placed database, the floorplan and scan
-check and the shift simulation. `make signoff` runs outside CI: it rebuilds every stage to the GDS,
-runs `signoff run signoff/ble_capture.toml` in both modes and then tests/own_checks.sh (the four-state
+`make test` is the test command that CI calls. `.ci/run` also applies the counter-hold patch and runs
+the unit benches, the four-state check and `signoff run signoff/counter_hold.toml --only
+lock,design,bench,mutants,coverage` on the patched sources, then the flow through global placement
+of release 1.2's sources, the early sign-off on the placed database, the floorplan and scan
+check and the shift simulation. `make signoff` runs outside CI: it rebuilds every stage to the GDS at
+14 threads (release 1.2 was built at 14, and the stage stamps carry the count), applies the ECO,
+runs `signoff run signoff/counter_hold.toml` in both modes and then tests/own_checks.sh on the ECO's
+database and the patched sources (the four-state
 check, the two 12-cycle unit benches, the long-life view in the constraints, the floorplan and scan
 check, the placed cell density, the scan shift simulation, the clock-layer check and skew and
 insertion delay), and prints a summary. Make `build/` a link to a scratch folder first if the
@@ -132,6 +177,7 @@ The design is flat, so the timing that `signoff` reports is its flat timing.
 | 1.0 | ea94990 | release-3 (runs/release-3.rst), 2026-12-21 | SIGNOFF PASS, 30 passed | placed_density FAIL (147 squares) | no |
 | 1.1 | 1e4ce2c | release-6 (runs/release-6.rst), 2026-12-22 | SIGNOFF PASS, 30 passed | placed_density FAIL (133 squares) | no |
 | 1.2 | 370f93a | release-7 (runs/release-7.rst), 2026-12-23 | SIGNOFF PASS, 30 passed | placed_density FAIL (111 squares) | no |
+| 1.3 | not released | candidate-2 only (runs/eco-counter-hold.rst) | SIGNOFF FAIL, 30 passed (record) | placed_density FAIL (111 squares) | no |
 
 Release 1.0 is commit ea94990. `make signoff` ran once from a clean clone of it, with an empty HOME
 and the default of 8 threads, as run release-3 (runs/release-3.rst), from 18:02 UTC on 2026-12-21:
