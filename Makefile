@@ -3,8 +3,8 @@
 PYTHON   ?= python3
 YOSYS    ?= yosys
 OPENROAD ?= openroad
-# Release 1.2's database was built at 14 threads, and every stage's stamp
-# carries the count, so 14 rebuilds that database and another count does not.
+# Every stage's stamp carries the thread count, so a build repeats only at
+# the same count.
 THREADS  ?= 14
 ROUTE_END_ITER ?= 64
 export ROUTE_END_ITER
@@ -21,7 +21,7 @@ PNR_SETUP := $(SETUP) build/setup/layer_rc.tcl
 SDC := constraints/ble_capture_func.sdc constraints/ble_capture_shift.sdc
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all setup synth floorplan pdn global place cts hold grt route eco final views handoff power-sources check test scan-sim signoff signoff-base clean FORCE
+.PHONY: all setup synth floorplan pdn global place cts hold grt route eco final views handoff power-sources check test scan-sim signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -198,65 +198,6 @@ build/eco/ble_capture.odb: build/eco/inputs.sha256
 	  echo "antenna: $$(cat build/eco/antenna_after.count) nets over the ratio after the last round; sign-off's antenna check will fail" | tee -a build/eco/eco.rpt
 	$(call CLOCK_SLEW,build/eco/ble_capture.odb,build/eco/after.spef,build/eco/clock_slew.rpt,0.150)
 
-# Counter hold (CTRL bit 2), the ECO on release 1.2
-# The patch holds the RTL, bench and model changes. It is applied to a copy
-# of the sources in build/counter_hold/src, and the copy's design.json names
-# the patched files for the ECO's sign-off configuration. The copy is
-# synthesized alone, for equivalence, and never placed: the layout change
-# is the script eco/counter_hold/eco.py on release 1.2's final database,
-# which must first match the hashes recorded from release 1.2's build.
-HOLD := build/counter_hold
-HOLD_PATCH := eco/counter_hold/function.patch
-HOLD_TREES := rtl tb model tests/xcheck tests/scan
-
-.PHONY: counter-hold-src counter-hold-synth counter-hold-base counter-hold counter-hold-views
-
-counter-hold-src: $(HOLD)/design.json
-
-$(HOLD)/design.json: $(HOLD_PATCH) design.json eco/counter_hold/design.py $(shell find $(HOLD_TREES) -type f 2>/dev/null)
-	rm -rf $(HOLD)/src
-	mkdir -p $(HOLD)/src/tests
-	cp -r rtl tb model design.json $(HOLD)/src/
-	cp -r tests/xcheck tests/scan $(HOLD)/src/tests/
-	patch -p1 --no-backup-if-mismatch -s -d $(HOLD)/src < $(HOLD_PATCH)
-	$(PYTHON) eco/counter_hold/design.py design.json $(HOLD)/src > $@.new
-	mv $@.new $@
-
-counter-hold-synth: $(HOLD)/synth/ble_capture.v
-
-$(HOLD)/synth/inputs.sha256: $(HOLD)/design.json flow/synth.tcl $(SETUP) FORCE
-	$(call stamp,$(YOSYS_VERSION))
-
-$(HOLD)/synth/ble_capture.v: $(HOLD)/synth/inputs.sha256
-	mkdir -p $(HOLD)/setup
-	cp build/setup/kit.tcl $(HOLD)/setup/kit.tcl
-	FLOW_BUILD=$(HOLD) RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(HOLD)/design.json"))["files"]))')" \
-		$(YOSYS) -q -l $(HOLD)/synth/yosys.log -c flow/synth.tcl
-	@grep -E "Number of cells|Chip area" $(HOLD)/synth/stat.txt | head -2
-
-counter-hold-base: $(HOLD)/base.ok
-
-$(HOLD)/base.ok: build/final/ble_capture.gds eco/counter_hold/base.sha256
-	@mkdir -p $(@D)
-	sha256sum -c eco/counter_hold/base.sha256 > $@.new || { echo "the base is not release 1.2's database: hashes differ (eco/counter_hold/base.sha256)"; exit 1; }
-	mv $@.new $@
-
-counter-hold: $(HOLD)/final/ble_capture.gds
-
-$(HOLD)/final/inputs.sha256: $(HOLD)/base.ok build/final/ble_capture.odb eco/counter_hold/eco.py eco/counter_hold/route.tcl eco/counter_hold/finish.tcl eco/counter_hold/timing.tcl eco/counter_hold/patch.txt flow/setup.tcl flow/hold_wires.tcl flow/scale_spef.py flow/stream_gds.py $(SDC) $(PNR_SETUP) FORCE
-	$(call stamp,$(OPENROAD_VERSION) $(THREADS))
-
-$(HOLD)/final/ble_capture.gds: $(HOLD)/final/inputs.sha256
-	rm -f $@ $(HOLD)/final/ble_capture.odb $(HOLD)/final/rejected.odb
-	@mkdir -p $(HOLD)/final
-	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit -python eco/counter_hold/eco.py > $(HOLD)/final/openroad.log 2>&1 || { tail -n 30 $(HOLD)/final/openroad.log; exit 1; }
-	test -f $(HOLD)/final/ble_capture.odb
-	$(OPENROAD_RUN) -log $(HOLD)/final/timing.log eco/counter_hold/timing.tcl
-	klayout -b -r flow/stream_gds.py -rd def_file=$(HOLD)/final/ble_capture.def -rd gds_file=$(HOLD)/final/partial.gds -rd kit=build/setup/kit.json
-	mv $(HOLD)/final/partial.gds $@
-	klayout -b -r flow/layout_image.py -rd layout_def=$(HOLD)/final/ble_capture.def -rd layout_png=$(HOLD)/final/ble_capture.png
-	$(OPENROAD) -no_init -no_splash -exit -python flow/unit_picture.py $(HOLD)/final/ble_capture.odb $(HOLD)/final/units.png --patch eco/counter_hold/patch.txt
-
 # Final database, GDS and checks of the routed design
 final: build/final/ble_capture.gds
 
@@ -271,9 +212,7 @@ build/final/ble_capture.gds: build/final/inputs.sha256
 	$(OPENROAD) -no_init -no_splash -exit -python flow/unit_picture.py build/final/ble_capture.odb build/final/units.png
 
 # Liberty views, one session for each corner
-# FINAL names the database that the views and the hand-off come from:
-# release 1.2's final stage by default, or the counter-hold ECO's
-# (make handoff FINAL=build/counter_hold/final).
+# FINAL names the database that the views and the hand-off come from.
 FINAL ?= build/final
 export FINAL
 VIEW_CORNERS := slow typical fast
@@ -383,19 +322,9 @@ power-sources: signoff/power_sources.toml
 signoff/power_sources.toml: build/pdn/ble_capture.odb flow/power_sources.py
 	$(OPENROAD) -no_init -no_splash -exit -python flow/power_sources.py $< $@
 
-# Sign-off of release 1.3: the counter-hold ECO's configuration on the
-# patched database, then the project's own checks on that database and the
-# patched sources. Both run to the end, and a failure of either fails the
-# target. signoff-base runs release 1.2's configuration on its database.
-signoff: counter-hold counter-hold-synth signoff/power_sources.toml
-	@mkdir -p build/signoff
-	signoff run signoff/counter_hold.toml -j $(THREADS) > build/signoff/counter_hold.log 2>&1; echo $$? > build/signoff/counter_hold.status
-	OWN_DATABASE=$(HOLD)/final/ble_capture.odb OWN_RUN=counter_hold SOURCE_ROOT=$(HOLD)/src OWN_PATCH=eco/counter_hold/patch.txt \
-		tests/own_checks.sh; echo $$? > build/own_counter_hold/status
-	@tail -n 40 build/signoff/counter_hold.log
-	@test "$$(cat build/signoff/counter_hold.status)" = 0 && test "$$(cat build/own_counter_hold/status)" = 0
-
-signoff-base: final views signoff/power_sources.toml
+# Sign-off: the signoff command on the final database, then the project's
+# own checks. Both run to the end, and a failure of either fails the target.
+signoff: final views signoff/power_sources.toml
 	@mkdir -p build/signoff
 	signoff run signoff/ble_capture.toml -j $(THREADS) > build/signoff/run.log 2>&1; echo $$? > build/signoff/run.status
 	tests/own_checks.sh; echo $$? > build/own/status
@@ -403,6 +332,6 @@ signoff-base: final views signoff/power_sources.toml
 	@test "$$(cat build/signoff/run.status)" = 0 && test "$$(cat build/own/status)" = 0
 
 clean:
-	rm -rf build/setup build/synth build/floorplan build/pdn build/global build/place build/cts build/hold build/grt build/route build/eco build/final build/counter_hold
+	rm -rf build/setup build/synth build/floorplan build/pdn build/global build/place build/cts build/hold build/grt build/route build/eco build/final
 
 FORCE:

@@ -114,6 +114,7 @@ module regfile (
   logic [1:0]        lt_status_word;
   logic [13:0]       count_pulse;
   logic [13:0][31:0] counter_value;
+  logic              counter_hold;
   logic              drop_seen;
   logic              ring_drop_inc;
 
@@ -199,7 +200,7 @@ module regfile (
     read_value = 32'd0;
     case (read_source)
       5'd16: read_value = ID_VALUE;
-      5'd17: read_value = {22'd0, cfg_pkt_parity_inject, cfg_lrec_parity_inject, 6'd0, cfg_learn_en, cfg_capture_en};
+      5'd17: read_value = {22'd0, cfg_pkt_parity_inject, cfg_lrec_parity_inject, 5'd0, counter_hold, cfg_learn_en, cfg_capture_en};
       5'd18: read_value = {30'd0, fifo_flush, init_busy};
       5'd19: read_value = {16'd0, cfg_age_tick};
       5'd20: read_value = frame_count;
@@ -334,6 +335,7 @@ module regfile (
       cfg_learn_en           <= 1'b1;
       cfg_lrec_parity_inject <= 1'b0;
       cfg_pkt_parity_inject  <= 1'b0;
+      counter_hold           <= 1'b0;
       cfg_age_tick           <= 16'd1000;
       lt_index               <= '0;
       lt_wtag                <= '0;
@@ -347,6 +349,7 @@ module regfile (
             cfg_learn_en           <= command_data[1];
             cfg_lrec_parity_inject <= command_data[8];
             cfg_pkt_parity_inject  <= command_data[9];
+            counter_hold           <= command_data[2];
           end
           16'h0003: cfg_age_tick            <= command_data[15:0];
           16'h0100: lt_index                <= command_data[7:0];
@@ -390,12 +393,12 @@ module regfile (
     end
   end
 
-  // Counter clock, running in a cycle with any count pulse
+  // Counter clock, running in a cycle with any count pulse unless the counters are held
   logic counter_clk;
 
   clock_gate u_gate_counters (
     .clk         (clk),
-    .enable      (|count_pulse || !rst_n),
+    .enable      ((|count_pulse || !rst_n) && !counter_hold),
     .test_enable (1'b0),
     .gated_clk   (counter_clk)
   );

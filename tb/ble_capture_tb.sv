@@ -20,6 +20,7 @@ module ble_capture_tb;
 
   localparam logic [31:0] IdValue = 32'hB1EC_0001;
   localparam logic [31:0] CtrlDefault = 32'h0000_0003;
+  localparam logic [31:0] CtrlCounterHold = 32'h0000_0004;
   localparam logic [31:0] AgeTickDefault = 32'd1000;
 
   localparam logic [31:0] LtRead = 32'd1;
@@ -915,6 +916,9 @@ module ble_capture_tb;
         wait_position(150 * 80);
         reset_frame = source.frame_now();
 
+        // The reset clears counter_hold with the rest of CTRL
+        host.write(RegCtrl, CtrlDefault | CtrlCounterHold);
+
         // An LT read is in the core when the reset comes
         host.write(RegLtIndex, 32'd0);
         sent = host.frames_sent;
@@ -935,6 +939,9 @@ module ble_capture_tb;
         end
 
         after_core_reset();
+        host.send({OpRead, 6'd0, RegId, 32'h0}, 1'b0, 4);
+        host.idle(20);
+        host.expect_read(RegRingDrop, 32'h1, "RING_DROP after a cut frame, the counters count again after the reset");
         frame_offset(offset);
         install_links(offset);
         sink.disturb(reset_frame, source.frame_now());
@@ -1264,7 +1271,10 @@ module ble_capture_tb;
 
     // Read and write registers
     host.write(RegCtrl, 32'hFFFF_FFFF);
-    host.expect_read(RegCtrl, 32'h0000_0303, "CTRL with every bit written");
+    host.expect_read(RegCtrl, 32'h0000_0307, "CTRL with every bit written");
+    host.send({OpRead, 6'd0, RegId, 32'h0}, 1'b0, 4);
+    host.idle(20);
+    host.expect_read(RegRingDrop, 32'h0, "RING_DROP after a cut frame while the counters are held");
     host.write(RegCtrl, 32'h0000_0000);
     host.expect_read(RegCtrl, 32'h0000_0000, "CTRL cleared");
     host.write(RegCtrl, CtrlDefault);
@@ -1372,6 +1382,66 @@ module ble_capture_tb;
     end
 
     request_toggle_after_resets();
+    counter_hold_with_traffic();
+  endtask
+
+  // Counter hold over the CONNECT_IND of single_connect. RING_DROP takes a cut frame and
+  // DET_COUNT the detection before the hold. The insert at the end of the CONNECT_IND and
+  // another cut frame come while the counters are held and are lost. The record waits behind
+  // rec_ready until the hold is cleared, so REC_SENT counts it.
+  task automatic counter_hold_with_traffic();
+    logic [31:0] held [CounterCount];
+    logic [31:0] again [CounterCount];
+    int adjust [CounterCount] = '{default: 0};
+    logic [31:0] address;
+    logic [31:0] tag;
+    logic [111:0] record;
+    logic [31:0] status;
+    int index;
+
+    reset_all();
+    host.send({OpRead, 6'd0, RegId, 32'h0}, 1'b0, 4);
+    host.idle(20);
+    prepare_case("single_connect");
+    address = {sink.expected_words[7][15:0], sink.expected_words[6][31:16]};
+    index = 4 * (address[5:0] ^ address[11:6]);
+    sink.ready_held_low = 1'b1;
+    fork
+      source.play();
+      begin
+        wait_position((sink.expected[0].frame + 8) * 40);
+        host.write(RegCtrl, CtrlDefault | CtrlCounterHold);
+        read_counters(held);
+        host.send({OpRead, 6'd0, RegId, 32'h0}, 1'b0, 4);
+      end
+    join
+
+    // The insert is in the table, so its event came while the counters were held
+    lt_read(index, tag, record, status);
+    if (tag != address || status != 32'h1) begin
+      fail($sformatf("way %0d after the CONNECT_IND reads tag %08h status %0h, expected %08h valid", index, tag,
+                     status, address));
+    end
+    read_counters(again);
+    host.expect_read(RegCtrl, CtrlDefault | CtrlCounterHold, "CTRL while the counters are held");
+    for (int k = 0; k < CounterCount; k++) begin
+      if (again[k] != held[k]) begin
+        fail($sformatf("%s read %0d and then %0d while the counters were held", counter_name(k), held[k], again[k]));
+      end
+      if (held[k] != counters_before[k] + (k == DetCount ? 1 : 0) || (k == RingDrop && held[k] != 1)) begin
+        fail($sformatf("%s reads %0d when held after the detection, %0d before the case", counter_name(k), held[k],
+                       counters_before[k]));
+      end
+    end
+
+    host.write(RegCtrl, CtrlDefault);
+    sink.ready_held_low = 1'b0;
+    adjust[Insert] = -1;
+    conclude_case(1'b1, 1'b0, adjust);
+
+    host.send({OpRead, 6'd0, RegId, 32'h0}, 1'b0, 4);
+    host.idle(20);
+    host.expect_read(RegRingDrop, counters_after[RingDrop] + 32'd1, "RING_DROP after a cut frame once the hold is cleared");
   endtask
 
   // A ring reset clears the node's request toggle but not its command payload. We leave the

@@ -3,9 +3,8 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
-# Release 1.2's database by default. The counter-hold ECO's run names its
-# own database, sign-off run, patched sources and patch list, so that the
-# checks judge what ships.
+# The final database by default. A run of an ECO names its own database,
+# sign-off run, sources and patch list, so that the checks judge what ships.
 final=${OWN_DATABASE:-build/final/ble_capture.odb}
 run_name=${OWN_RUN:-ble_capture}
 source_root=${SOURCE_ROOT:-.}

@@ -355,6 +355,51 @@ module ring_tb;
     end
   endtask
 
+  // Counter hold reference
+  // A CTRL write takes effect on the counters from the events of its execute cycle on. An
+  // event is an increment input that is high at a rising edge of core_clk.
+  logic hold_expected = 1'b0;
+  int   pkt_drop_expected = 0;
+  int   det_count_expected = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      hold_expected = 1'b0;
+      pkt_drop_expected = 0;
+      det_count_expected = 0;
+    end else begin
+      if (u_regs.core_state == 3'd2 && u_regs.command_write && u_regs.command_addr == 16'h0001) begin
+        hold_expected = u_regs.command_data[2];
+      end
+      if (!hold_expected) begin
+        pkt_drop_expected += pkt_drop_inc;
+        det_count_expected += det_count_inc;
+      end
+    end
+  end
+
+  // Events on every cycle for PKT_DROP and on random cycles for DET_COUNT
+  bit event_stream = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (event_stream) begin
+      pkt_drop_inc <= 1'b1;
+      det_count_inc <= 1'($urandom_range(0, 1));
+    end
+  end
+
+  task automatic stop_events();
+    event_stream = 1'b0;
+    pkt_drop_inc <= 1'b0;
+    det_count_inc <= 1'b0;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic check_counts();
+    access(1'b0, 16'h0012, 32'h0, 2'd0, 32'(pkt_drop_expected));
+    access(1'b0, 16'h001D, 32'h0, 2'd0, 32'(det_count_expected));
+  endtask
+
   function automatic int count_drops();
     return int'(u_regs.counter_value[11]);
   endfunction
@@ -428,6 +473,20 @@ module ring_tb;
     access(1'b0, 16'h0012, 32'h0, 2'd0, 32'd5);
     access(1'b0, 16'h001D, 32'h0, 2'd0, 32'd3);
     access(1'b0, 16'h0010, 32'h0, 2'd0, 32'd0);
+    check_counts();
+
+    // Counter hold, with events in every cycle across the writes that set and clear it
+    event_stream = 1'b1;
+    repeat (20) @(posedge core_clk);
+    access(1'b1, 16'h0001, 32'h0000_0306, 2'd0, 32'h0000_0306);
+    access(1'b0, 16'h0001, 32'h0, 2'd0, 32'h0000_0306);
+    check_counts();
+    repeat (50) @(posedge core_clk);
+    check_counts();
+    access(1'b1, 16'h0001, 32'h0000_0302, 2'd0, 32'h0000_0302);
+    repeat (30) @(posedge core_clk);
+    stop_events();
+    check_counts();
 
     // Link-table write and read through the staging registers
     access(1'b1, 16'h0100, 32'h0000_00A5, 2'd0, 32'h0000_00A5);
@@ -552,6 +611,7 @@ module ring_tb;
     // initialization keeps the next command inside it at either synchronizer delay.
     table_delay = 400;
     clear_delay = 300;
+    access(1'b1, 16'h0001, 32'h0000_0007, 2'd0, 32'h0000_0007);
     send_frame(frame_of(2'b01, 6'd0, 16'h0101, 32'h1));
     repeat (10) @(posedge ring_clk);
     #3;
@@ -568,6 +628,12 @@ module ring_tb;
     clear_delay = 90;
     access(1'b0, 16'h0012, 32'h0, 2'd0, 32'd0);
     access(1'b0, 16'h0001, 32'h0, 2'd0, 32'h0000_0003);
+
+    // The reset cleared counter_hold, so the counters count again
+    event_stream = 1'b1;
+    repeat (40) @(posedge core_clk);
+    stop_events();
+    check_counts();
     repeat (2000) @(posedge core_clk);
     if (lt_req !== 1'b0) begin
       fail("link-table request left over from before the core reset");
