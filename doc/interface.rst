@@ -322,7 +322,8 @@ core domain and is reached through the ring node.
    * - 0x001C
      - CRC_BAD
      - RO
-     - Packets that ended with a bad CRC
+     - Packets that ended with a bad CRC, including packets dropped in the
+       packet buffer
    * - 0x001D
      - DET_COUNT
      - RO
@@ -331,7 +332,7 @@ core domain and is reached through the ring node.
    * - 0x0100
      - LT_INDEX
      - RW
-     - [7:0] link index (set times 4 plus way)
+     - [7:0] link index, set times 4 plus way (0)
    * - 0x0101
      - LT_CMD
      - WO
@@ -339,15 +340,15 @@ core domain and is reached through the ring node.
    * - 0x0102 to 0x0105
      - LT_DATA0 to LT_DATA3
      - RW
-     - Link record bits [31:0], [63:32], [95:64] and [111:96]
+     - Link record bits [31:0], [63:32], [95:64] and [111:96] (0)
    * - 0x0106
      - LT_TAG
      - RW
-     - Full access address of the way
+     - Full access address of the way (0)
    * - 0x0107
      - LT_STATUS
      - RO
-     - [0] way valid, [1] parity error in the last read
+     - [0] way valid (0), [1] parity error in the last read (0)
 
 Unused bits read as 0, and LT_CMD reads as 0. A write to a read-only
 register changes nothing and is answered with status 3. The counters from 0x0010 to
@@ -460,7 +461,8 @@ Resync
 
 A resync counts the events n that have passed since event e from the packet
 time, the anchor and the interval I, with n = floor((E + I/16) / I), where E
-is the time since the anchor. With n of 2 or more it computes the channel of
+is the time since the anchor, measured from the packet's detection frame,
+which is its record's timestamp. With n of 2 or more it computes the channel of
 event e+n. When that channel equals the packet's channel, the record is
 rewritten to event e+n with this packet as its anchor and RESYNC is counted.
 Otherwise a packet on the channel of event e+1 advances the link to e+1, and
@@ -639,8 +641,9 @@ A packet gets its first chunk when its commit hits, and another
 chunk each time it fills one. When a packet needs a chunk and none is free,
 the packet is dropped at once. All of its chunks return to the free list, no
 record is sent for it, and it is counted in PKT_DROP. A packet's chunks
-return to the free list one by one as they are read out for its record. The
-capture upstream never waits for the packet buffer, so a DMA that holds
+return to the free list one by one as they are read out for its record.
+The reader runs up to 40 bytes of the record ahead of the last word that has
+moved on rec_*, and how far within that is free. The capture upstream never waits for the packet buffer, so a DMA that holds
 rec_ready low for a long time causes dropped packets and never the loss of
 samples.
 
@@ -741,9 +744,10 @@ Ring access during a core reset or the initialization
     access that met it is lost with the rest of the table.
 
 Ring command while one is outstanding
-    A read or write for this node that arrives before the last byte of the
-    previous response has left is discarded without a response and counted
-    in RING_DROP.
+    A read or write for this node whose first byte is sampled at or before
+    the ring_clk edge at which the next node samples the last byte of the
+    previous response is discarded without a response and counted in
+    RING_DROP.
 
 Frames to forward while a response is sent
     A frame to forward that arrives while a response is being sent waits in

@@ -596,7 +596,8 @@ and the packet counts as a packet of that link.
 
 A hit on ch(e) when ch(e+1) is a different channel only resets the age of
 the way. Every other hit is decided with the time since the anchor, when
-the record keeps an interval. The engine takes the time E since the anchor
+the record keeps an interval. The engine takes the time E since the anchor,
+measured from the packet's detection frame, which is its record's timestamp,
 modulo 256 anchor units and finds n = floor((E + I/16) / I) by repeated
 subtraction, with I = 2500 times the interval in frames and n at most 63.
 
@@ -715,11 +716,11 @@ are parsed at the same time. The capture takes a CONNECT_IND only when it is
 free, that is when the matcher has accepted its previous insert.
 
 The CSA choice is made per channel. It selects CSA #2 at the CONNECT_IND's
-header when the channel holds a valid ADV_IND state with ChSel = 1, the
-stored TxAdd equals the CONNECT_IND's RxAdd and the CONNECT_IND's ChSel is 1,
-and any AdvA byte that differs from the stored AdvA clears it again
-(Bluetooth Core Specification, Vol 6, Part B, section 4.5.8). For example, a
-peripheral that advertises with ChSel = 0 and a central that sends ChSel = 1
+header when the channel holds a valid ADV_IND or ADV_DIRECT_IND state with
+ChSel = 1, the stored TxAdd equals the CONNECT_IND's RxAdd and the
+CONNECT_IND's ChSel is 1, and any AdvA byte that differs from the stored
+AdvA clears it again (Bluetooth Core Specification, Vol 6, Part B, section
+4.5.8). For example, a peripheral that advertises with ChSel = 0 and a central that sends ChSel = 1
 use CSA #1, and with hop increment 7 the link's channels are 7, 14, 21 and
 28.
 
@@ -1842,7 +1843,8 @@ ratio on Metal4.
 
 The targets are a skew of 0.6 ns and an insertion delay of 3.0 ns on
 core_clk, counted over the registers and macro clock pins by the project's
-own script, and a maximum transition of 0.35 ns on every clock net.
+own script with the planned SRAM lead added to every macro clock pin, and a
+maximum transition of 0.35 ns on every clock net.
 
 Sign-off also holds every clock pin to 150 ps of slew at the typical
 corner, which the flow's slow and fast sessions do not show. Release-3's

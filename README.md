@@ -48,7 +48,7 @@ clock-tree nets over the fanout limit (runs/release-7.rst). Figures are from run
 | Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.158 / +1.914 / +2.569 ns (slow with maximum RC, typical, fast); 0.143 ns aimed at | release-7, 370f93a |
 | Hold, slow and fast | uncertainty 0.05 ns | func +0.1024 / +0.0611 / +0.0218 ns and shift +0.1024 / +0.0611 / +0.0217 ns (slow, typical, fast) | release-7, 370f93a |
 | Scan shift | 25 MHz | shift setup +17.403 ns at slow; all 8 chains shift 3,340 cycles without a wrong bit (tests/scan/run.sh on the final database) | release-7, 370f93a |
-| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.323 ns at slow and 0.137 ns at fast; insertion delay 2.571 ns at slow (latest register, mean 2.437 ns), 1.162 ns at fast (flow/report_clock_skew.py with sign-off's parasitics) | release-7, 370f93a |
+| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.323 ns at slow and 0.137 ns at fast, with the planned SRAM lead added to every macro clock pin; insertion delay 2.571 ns at slow (latest register, mean 2.437 ns), 1.162 ns at fast (flow/report_clock_skew.py with sign-off's parasitics) | release-7, 370f93a |
 | Clock-pin slew | 0.35 ns at slow; sign-off holds 150 ps at typical | worst 59.8 ps (64.8 ps after the tree, 59.8 ps after routing), u_dft.ch_frame[30] at typical after the ECO; clocks check 22 of 22 | release-7, 370f93a |
 | Power on the sustained workload | 125.0 mW for release 1.2 (release 1.1: 139.3 mW) | **106.34 mW** at typical: registers 51.56, clock network 28.48, other logic 14.01, macros 12.30 mW | release-7, 370f93a |
 | Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-7, 370f93a |
