@@ -1149,10 +1149,11 @@ module ble_capture_tb;
     conclude_case(1'b0);
   endtask
 
-  // Ring resets inside a command, with an access outstanding and inside a response
+  // Ring resets inside a command, with an access outstanding, inside a response and on an idle ring
   task automatic run_ring_resets();
     logic [1:0] status;
     logic [31:0] data;
+    logic [31:0] drops;
     bit answered;
 
     reset_all();
@@ -1199,6 +1200,29 @@ module ble_capture_tb;
       end
     join
     conclude_case(1'b1);
+
+    // Idle ring resets leave RING_DROP alone. The first one leaves no drop since the
+    // reset, then one cut frame makes it odd, and the second reset must not count again.
+    drops = counters_after[RingDrop];
+    idle_ring_reset();
+    first_access_after_ring_reset(RegRingDrop, drops);
+    host.send({OpRead, 6'd0, RegId, 32'h0}, 1'b0, 4);
+    host.idle(20);
+    host.expect_read(RegRingDrop, drops + 32'd1, "RING_DROP after a cut frame");
+    idle_ring_reset();
+    first_access_after_ring_reset(RegRingDrop, drops + 32'd1);
+  endtask
+
+  // Ring reset of an idle ring, asserted 0.9 ns after a core edge so that the skewed
+  // synchronizers can take the cleared ring status and drop toggle one edge apart
+  task automatic idle_ring_reset();
+    host.idle(10);
+    @(posedge core_clk);
+    #0.9;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #11.9;
+    ring_rst_n = 1'b1;
   endtask
 
   // A frame sent while the ring is held is not taken

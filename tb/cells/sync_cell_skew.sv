@@ -20,13 +20,32 @@ module sync_cell (
   int      early_count = 0;
   int      late_count = 0;
   logic [31:0] state;
+  bit      always_early = 1'b0;
+  bit      never_skewed = 1'b0;
 
-  // Seed from +skew_seed and the instance path
+  function automatic bit named(string path, string plusarg);
+    string name;
+    if (!$value$plusargs(plusarg, name)) begin
+      return 1'b0;
+    end
+    for (int index = 0; index + name.len() <= path.len(); index++) begin
+      if (path.substr(index, index + name.len() - 1) == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Seed from +skew_seed and the instance path. To set the order of two crossings on demand,
+  // the instance whose path contains +skew_early takes every change in the early window early,
+  // and the one whose path contains +skew_fixed never skews.
   initial begin
     string path;
     int seed = 1;
     path = $sformatf("%m");
     void'($value$plusargs("skew_seed=%d", seed));
+    always_early = named(path, "skew_early=%s");
+    never_skewed = named(path, "skew_fixed=%s");
     state = 32'(seed) * 32'h9E37_79B9 ^ 32'h85EB_CA6B;
     for (int index = 0; index < path.len(); index++) begin
       state = (state ^ 32'(path.getc(index))) * 32'h0100_0193;
@@ -67,12 +86,14 @@ module sync_cell (
       q    <= 1'b0;
     end else begin
       one_change = changed_at > last_edge && changed_before <= last_edge;
-      if (period > 0.0 && one_change && changed_at < last_edge + period / 4.0 && d != meta && coin()) begin
+      if (period > 0.0 && !never_skewed && one_change && changed_at < last_edge + period / 4.0 && d != meta
+          && (always_early || coin())) begin
         // taken at the previous edge
         q    <= d;
         meta <= d;
         early_count++;
-      end else if (period > 0.0 && d != meta && changed_at > now - period / 4.0 && coin()) begin
+      end else if (period > 0.0 && !never_skewed && !always_early && d != meta && changed_at > now - period / 4.0
+                   && coin()) begin
         // taken at the next edge
         q <= meta;
         late_count++;

@@ -54,6 +54,21 @@ module ring_tb;
     .core_up        (core_up)
   );
 
+  // Wires to the core with a settable delay each, so that a ring reset can reach the two
+  // synchronizers on either side of a core edge
+  realtime ring_up_delay = 0.0;
+  realtime drop_delay = 0.0;
+  logic    ring_up_wire = 1'b0;
+  logic    drop_wire = 1'b0;
+
+  always @(ring_up) begin
+    ring_up_wire <= #(ring_up_delay) ring_up;
+  end
+
+  always @(drop_toggle) begin
+    drop_wire <= #(drop_delay) drop_toggle;
+  end
+
   // Core side
 
   logic         init_busy;
@@ -104,12 +119,12 @@ module ring_tb;
     .clk                    (core_clk),
     .rst_n                  (core_rst_n),
     .init_busy              (init_busy),
-    .ring_up                (ring_up),
+    .ring_up                (ring_up_wire),
     .req_toggle             (req_toggle),
     .req_write              (req_write),
     .req_addr               (req_addr),
     .req_wdata              (req_wdata),
-    .drop_toggle            (drop_toggle),
+    .drop_toggle            (drop_wire),
     .ack_toggle             (ack_toggle),
     .rsp_status             (rsp_status),
     .rsp_rdata              (rsp_rdata),
@@ -754,6 +769,34 @@ module ring_tb;
       repeat (3) @(posedge ring_clk);
     end
     access(1'b0, 16'h0003, 32'h0, 2'd0, 32'd215);
+
+    // Ring reset of an idle ring with the drop toggle at 1. The toggle reaches the core 0.1 ns
+    // before a core edge and ring_up 0.1 ns after it in order 0, and the other way round in order 1.
+    // A frame lost to the reset is not a discarded frame, so RING_DROP must not move in either order.
+    for (int order = 0; order < 2; order++) begin
+      send_frame(frame_of(2'b00, 6'd0, 16'h0000, 32'h0), 4);
+      repeat (30) @(posedge ring_clk);
+      if (drop_toggle !== 1'b1) begin
+        fail("drop toggle not at 1 after one cut frame");
+      end
+      start = count_drops();
+      access(1'b0, 16'h001B, 32'h0, 2'd0, 32'(start));
+      repeat (10) @(posedge ring_clk);
+      ring_up_delay = order == 0 ? 0.2 : 0.0;
+      drop_delay = order == 0 ? 0.0 : 0.2;
+      @(posedge core_clk);
+      #7.042;
+      ring_rst_pin = 1'b0;
+      #45;
+      ring_rst_pin = 1'b1;
+      repeat (3) @(posedge ring_clk);
+      ring_up_delay = 0.0;
+      drop_delay = 0.0;
+      if (count_drops() != start) begin
+        fail($sformatf("RING_DROP rose by %0d at a ring reset in order %0d", count_drops() - start, order));
+      end
+      access(1'b0, 16'h001B, 32'h0, 2'd0, 32'(start));
+    end
 
     // Ring reset in each handshake phase
     for (int delay = 0; delay < 12; delay++) begin

@@ -46,6 +46,10 @@ for domain in core smp ring; do
   runs+=("ble_capture_tb $domain +test=resets +domain=$domain +skew_seed=1 +period_ns=7.142")
 done
 
+# Ring resets with the drop toggle taken one edge before the ring status, and the other way round
+runs+=("ble_capture_tb ring_drop_first +test=resets +domain=ring +skew_seed=1 +period_ns=7.142 +skew_early=u_regs.u_sync_drop +skew_fixed=u_regs.u_sync_ring")
+runs+=("ble_capture_tb ring_status_first +test=resets +domain=ring +skew_seed=1 +period_ns=7.142 +skew_early=u_regs.u_sync_ring +skew_fixed=u_regs.u_sync_drop")
+
 run_one() {
   local top=$1 name=$2
   shift 2
