@@ -116,6 +116,7 @@ module regfile (
   logic [13:0][31:0] counter_value;
   logic              counter_hold;
   logic              drop_seen;
+  logic              drop_change;
   logic              ring_drop_inc;
 
   assign lt_inject_parity = cfg_lrec_parity_inject;
@@ -372,16 +373,20 @@ module regfile (
 
   // Event counters, cleared only by the core reset
 
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_seen     <= 1'b0;
-      ring_drop_inc <= 1'b0;
+      drop_seen   <= 1'b0;
+      drop_change <= 1'b0;
     end else begin
-      drop_seen     <= drop_sync;
-      ring_drop_inc <= ring_live && drop_sync != drop_seen;
+      drop_seen   <= drop_sync;
+      drop_change <= ring_live && drop_sync != drop_seen;
     end
   end
+
+  // The drop toggle and ring_up cross separately, so a ring reset can clear the toggle one
+  // cycle before it drops ring_live. A change counts only if ring_live still holds a cycle
+  // later, checked at the count register so that the count is not delayed.
+  assign ring_drop_inc = drop_change && ring_live;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
