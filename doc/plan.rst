@@ -884,7 +884,12 @@ east and back (release-3's slowest paths, runs/setup-1.rst).
 The regfile holds the configuration and the 32-bit counters. Each unit raises
 a one-cycle pulse per event, which the regfile registers once before it
 counts, so a count shows 2 to 3 cycles after its event. RING_DROP events
-cross from ring_clk as a toggle.
+cross from ring_clk as a toggle, which a ring reset clears together with
+ring_up. The regfile counts a change of the toggle only if it sees the ring
+up in the cycle in which it first sees the change and again in the next one.
+Otherwise an idle ring reset with RING_DROP odd could count a drop, when the
+cleared toggle settles one core edge before ring_up. The second check gates
+the count register's input, so it adds no cycle to the count.
 
 Memories
 --------
@@ -1245,9 +1250,21 @@ in which a change within a quarter period of an edge may settle one edge
 early or late, drawn from a seed for each instance and change. The window is
 far wider than a real flop's, so that short runs hit it often. tests/skew/run.sh
 runs ring_tb and frontend_tb at four seeds and the three top-level reset
-runs at one. With the regfile's confirmation cycle taken out, ring_tb on this
-model repeats the last write two or three times at each of seeds 1 to 4,
-while the plain build passes.
+runs at one. It runs the ring resets twice more with the order of the ring
+status and the drop toggle set by plusargs. +skew_early names an instance that
+takes every change in the window one edge early, and +skew_fixed one that
+never skews. With the regfile's confirmation cycle taken out, ring_tb on this
+model executes a write that the node never requested one to four times at
+each of seeds 1 to 4, while the plain build passes.
+
+A reset changes some toggles together with the up status of their domain,
+and the two can settle one edge apart on the other side. The receiver
+therefore acts on such a toggle only while it sees the other domain up, and
+checks that status again one cycle after it first sees the change. This holds
+for the request and drop toggles against ring_up and for the acknowledge
+against core_up. The FIFO pointers and the overflow toggle have no reset, and
+the flush handshake clears them only while the other side ignores them, as
+described in `Sample front end`_.
 
 The crossings and their registers are listed below by their RTL names.
 Yosys merges bit 4 of each Gray pointer with bit 4 of its binary count and
