@@ -1201,8 +1201,8 @@ module ble_capture_tb;
     join
     conclude_case(1'b1);
 
-    // Idle ring resets leave RING_DROP alone. The first one leaves no drop since the
-    // reset, then one cut frame makes it odd, and the second reset must not count again.
+    // Idle ring resets leave RING_DROP alone. The first clears the node's drop toggle
+    // whatever its value, one cut frame sets it, and the second must not count it again.
     drops = counters_after[RingDrop];
     idle_ring_reset();
     first_access_after_ring_reset(RegRingDrop, drops);
