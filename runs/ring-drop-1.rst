@@ -138,12 +138,21 @@ up status.
      - Not toggles. Held without reset and qualified by the request and
        acknowledge toggles above.
 
+``signoff run signoff/ble_capture.toml --only mutants,coverage -j 4`` on
+242b1bb passed in 14 min::
+
+   PASS  coverage     3 of 3 items passed, 70 s
+   PASS  mutants      2 of 2 items passed, 843 s
+
+Lines 97.07% (2,447 of 2,521), branches 94.45% (1,038 of 1,099), mutants
+27 of 30 over all modules and 17 of 20 in control logic, with no survivor in
+the regfile.
+
 Unchecked
 ---------
 
-Mutants, coverage and gate-level simulation were not run for this change.
-The timing of the added gate in front of the count register was not
-checked. A frame that is discarded in the last few core cycles before a ring
+Gate-level simulation was not run for this change, and the timing of the
+added gate in front of the count register was not checked. A frame that is discarded in the last few core cycles before a ring
 reset can go uncounted, because its toggle change is then cleared or seen
 with ring_live already falling. The fix widens that window by one core
 cycle, and the interface does not state it.
