@@ -5,6 +5,10 @@ Bluetooth Core Specification, Vol 6, Part B, sections 4.5.8.2 and 4.5.8.3.
 
 ALL_CHANNELS = (1 << 37) - 1
 
+# A CSA #1 record counts events modulo 37 x 1771, the largest multiple of 37 in 16 bits,
+# so that hop * (counter + 1) mod 37 stays the unmapped channel when the count wraps
+CSA1_COUNT_MODULUS = 37 * 1771
+
 
 def used_channels(channel_map):
     return [channel for channel in range(37) if (channel_map >> channel) & 1]
@@ -21,6 +25,16 @@ def csa1(hop, channel_map, counter):
     unmapped = (hop * (counter + 1)) % 37
     used = used_channels(channel_map)
     return remap(unmapped, unmapped % len(used), channel_map)
+
+
+def counter_after(csa_two, counter, steps):
+    """The record's event counter steps events on. CSA #2 takes connEventCounter itself."""
+    total = counter + steps
+    if csa_two:
+        return total & 0xFFFF
+    if total >= CSA1_COUNT_MODULUS:
+        return total - CSA1_COUNT_MODULUS
+    return total
 
 
 def channel_identifier(access_address):
@@ -72,6 +86,15 @@ def self_check():
 
     # hop 7 under CSA #1 with every channel used
     assert [csa1(7, ALL_CHANNELS, counter) for counter in range(4)] == [7, 14, 21, 28]
+
+    # hop 10 across the wrap of connEventCounter, with the record counting from 65531
+    counter = 65531
+    unmapped = []
+    for _ in range(8):
+        counter = counter_after(0, counter, 1)
+        unmapped.append(csa1(10, ALL_CHANNELS, counter))
+    assert unmapped == [23, 33, 6, 16, 26, 36, 9, 19], unmapped
+    assert counter_after(1, 65535, 1) == 0
 
 
 if __name__ == "__main__":

@@ -43,10 +43,13 @@ class Link:
     def channel_of(self, event):
         return csa.channel(self.csa2, self.access_address, self.hop, self.channel_map, event)
 
+    def counter_after(self, steps):
+        return csa.counter_after(self.csa2, self.event, steps)
+
     def start_at(self, event, anchor):
         self.event = event & 0xFFFF
         self.channel = self.channel_of(self.event)
-        self.next_channel = self.channel_of((self.event + 1) & 0xFFFF)
+        self.next_channel = self.channel_of(self.counter_after(1))
         self.anchor = anchor
         return self
 
@@ -149,7 +152,7 @@ class LinkTable:
             # 9 anchor units (590 ms) or more after the anchor starts the next event
             units = ((frame >> anchor_shift(0)) - link.anchor_field()) & 0xFF
             if on_next and (not on_event or units >= LONG_ADVANCE_UNITS):
-                link.start_at(link.event + 1, frame)
+                link.start_at(link.counter_after(1), frame)
             return
 
         # A packet on ch(e+1) two or more intervals late is tried as event e+n first,
@@ -159,14 +162,14 @@ class LinkTable:
         if on_event and events == 0:
             return
         if on_next and events <= 1:
-            link.start_at(link.event + 1, frame)
+            link.start_at(link.counter_after(1), frame)
             return
-        if events >= 2 and link.channel_of((link.event + events) & 0xFFFF) == channel:
-            link.start_at(link.event + events, frame)
+        if events >= 2 and link.channel_of(link.counter_after(events)) == channel:
+            link.start_at(link.counter_after(events), frame)
             self.counters["resync_ok"] += 1
             return
         if on_next and not on_event:
-            link.start_at(link.event + 1, frame)
+            link.start_at(link.counter_after(1), frame)
 
 
 class Learner:

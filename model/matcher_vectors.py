@@ -121,7 +121,7 @@ def follow_walk(generator, links, plans):
                 offsets = offsets[1:] or [600]
             for offset in offsets:
                 packet_frame = start + offset + generator.randint(0, 40)
-                channel = link.channel_of(event & 0xFFFF)
+                channel = link.channel_of(event)
                 hop_ok = table.lookup(access_address, channel, packet_frame)[1]
                 packets.append([number | channel << 8 | hop_ok << 16, packet_frame,
                                 link.event | link.channel << 16 | link.next_channel << 24,

@@ -132,6 +132,20 @@ module link_matcher (
     return shifted[7:0];
   endfunction
 
+  // The event counter of a CSA #1 record wraps at 65,527 (37 x 1,771) rather
+  // than 65,536, so that hop x ((counter + 1) mod 37) stays the unmapped
+  // channel across the wrap. Taking away 65,527 is adding 9 on 16 bits, so the
+  // wrapped sum comes from a second adder beside the plain one.
+  function automatic logic [15:0] counter_after(input logic [15:0] counter, input logic [5:0] steps,
+                                                input logic csa_two);
+    logic [16:0] wrapped;
+    wrapped = {1'b0, counter} + {11'd0, steps} + 17'd9;
+    if (!csa_two && wrapped[16]) begin
+      return wrapped[15:0];
+    end
+    return counter + {10'd0, steps};
+  endfunction
+
   // background engine states
 
   typedef enum logic [4:0] {
@@ -1324,17 +1338,17 @@ module link_matcher (
       // hop write-back or resync from the record as it is now
       if (at[DECIDE]) begin
         if (!work_parity_err && work_record.interval == 9'd0 && advance_only) begin
-          csa_counter <= work_record.counter + 16'd2;
+          csa_counter <= counter_after(work_record.counter, 6'd2, work_record.csa_two);
         end
       end
 
       if (at[RESYNC_SUM] && interval_held == 9'd0 && units_since >= LONG_ADVANCE_UNITS) begin
-        csa_counter <= work_record.counter + 16'd2;
+        csa_counter <= counter_after(work_record.counter, 6'd2, work_record.csa_two);
       end
 
       if (at[ADVANCE]) begin
         if (csa_done) begin
-          work_record.counter <= work_record.counter + 16'd1;
+          work_record.counter <= counter_after(work_record.counter, 6'd1, work_record.csa_two);
           work_record.chan_event <= work_record.chan_next;
           work_record.chan_next <= csa_channel;
           work_record.anchor <= anchor_of(work_frame, shift);
@@ -1343,7 +1357,7 @@ module link_matcher (
 
       if (at[RESYNC_CHOOSE] && !(on_event && events == 6'd0)) begin
         if (on_next && events <= 6'd1) begin
-          csa_counter <= work_record.counter + 16'd2;
+          csa_counter <= counter_after(work_record.counter, 6'd2, work_record.csa_two);
         end else if (events >= 6'd2) begin
           csa_counter <= resync_counter;
         end
@@ -1352,9 +1366,9 @@ module link_matcher (
       if (at[RESYNC_CHECK]) begin
         if (csa_done) begin
           if (csa_channel == work_channel) begin
-            csa_counter <= resync_counter + 16'd1;
+            csa_counter <= counter_after(resync_counter, 6'd1, work_record.csa_two);
           end else if (advance_only) begin
-            csa_counter <= work_record.counter + 16'd2;
+            csa_counter <= counter_after(work_record.counter, 6'd2, work_record.csa_two);
           end
         end
       end
@@ -1452,7 +1466,7 @@ module link_matcher (
       end
 
       if (at[RESYNC_DIVIDE]) begin
-        resync_counter <= work_record.counter + {10'd0, events};
+        resync_counter <= counter_after(work_record.counter, events, work_record.csa_two);
         if (!elapsed[26] && events != 6'd63) begin
           elapsed <= elapsed - {6'd0, interval_frames};
           events <= events + 6'd1;
