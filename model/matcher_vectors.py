@@ -133,6 +133,71 @@ def follow_walk(generator, links, plans):
     return words
 
 
+def wrap_walk(generator, taken_sets):
+    """Links across the wrap of connEventCounter, with the record that the reference model
+    holds after each packet. Three links are written over the ring near event 65,535 at an
+    interval of 1.25 ms and one is inserted at event 0 and followed at 7.5 ms, in steps of
+    25 events by resyncs and then event by event across both wraps of its record."""
+
+    def address_in_new_set(accept=lambda address: True):
+        while True:
+            access_address = generator.getrandbits(32)
+            if set_of(access_address) not in taken_sets and accept(access_address):
+                taken_sets.add(set_of(access_address))
+                return access_address
+
+    def csa2_resync(access_address):
+        sequence = [csa.csa2(access_address, csa.ALL_CHANNELS, event) for event in range(65534, 65539)]
+        return sequence[3] not in sequence[0:2] and sequence[4] != sequence[3]
+
+    start = 0x0050_0000
+    written = [
+        link_table.Link(address_in_new_set(), 0x0A0B0C, csa.ALL_CHANNELS, 10, 0, interval=1),
+        link_table.Link(address_in_new_set(), 0x1A1B1C, csa.ALL_CHANNELS, 10, 0, interval=1),
+        link_table.Link(address_in_new_set(csa2_resync), 0x2A2B2C, csa.ALL_CHANNELS, 0, 1, interval=1),
+    ]
+    learned = link_table.Link(address_in_new_set(), 0x3A3B3C, csa.ALL_CHANNELS, 12, 0, interval=6)
+    firsts = [65531, 65533, 65531]
+    table = link_table.LinkTable()
+    words = []
+    for number, (link, first) in enumerate(zip(written, firsts)):
+        link.start_at(first, start + 1024 * number)
+        table.install(link, 3)
+        record = link.record_bits()
+        words.extend([link.access_address, link.index, 0] + [(record >> (32 * word)) & 0xFFFFFFFF
+                                                            for word in range(4)])
+    learned_frame = 0x0100_0000
+    learned.start_at(0, learned_frame)
+    table.insert(learned)
+    record = learned.record_bits()
+    words.extend([learned.access_address, 1 << 8 | learned.interval << 12, learned_frame] +
+                 [(record >> (32 * word)) & 0xFFFFFFFF for word in range(4)])
+
+    # events of each link with a packet, and those with a reply 300 us later
+    span = link_table.FRAMES_PER_INTERVAL_UNIT
+    plans = [
+        (0, 1, 65531, list(range(65531, 65546)), {65531, 65535, 65536, 65540}),
+        (1, 1, 65533, [65537, 65538, 65539], {65537}),
+        (2, 1, 65531, [65531, 65532, 65533, 65534, 65537, 65538, 65539, 65540], {65536, 65537}),
+        (3, 6, 0, [0, 1, 2] + list(range(27, 65500, 25)) + list(range(65500, 65546)), {65526, 65527, 65536}),
+    ]
+    packets = []
+    for number, interval, first, events, replied in plans:
+        link = (written + [learned])[number]
+        anchor = link.anchor
+        for event in events:
+            frame = anchor + (event - first) * interval * span + 40
+            offsets = [0, 600] if event in replied else [0]
+            for offset in offsets:
+                channel = link.channel_of(event)
+                hop_ok = table.lookup(link.access_address, channel, frame + offset)[1]
+                packets.append([number | channel << 8 | hop_ok << 16, frame + offset,
+                                link.event | link.channel << 16 | link.next_channel << 24,
+                                link.anchor_field() | table.counters["resync_ok"] << 8])
+    header = [len(written) + 1, table.counters["hop_miss"], table.counters["resync_ok"]]
+    return header + words + [len(packets)] + [word for packet in packets for word in packet]
+
+
 def write(path, words):
     lines = [HEADER] + [f"{word & 0xFFFFFFFF:08x}" for word in words]
     path.write_text("\n".join(lines) + "\n")
@@ -182,6 +247,7 @@ def main():
 
     plans = [(9, 6, 0x1000, 160), (10, 24, 0x2000, 120), (3, 6, 0x3000, 160), (2, 800, 0x4000, 14)]
     write(out / "follow.hex", follow_walk(generator, links, plans))
+    write(out / "wrap.hex", wrap_walk(generator, {set_of(link[0]) for link in links}))
 
 
 if __name__ == "__main__":

@@ -275,6 +275,43 @@ class LinkTableRules(unittest.TestCase):
         self.assertEqual(table.lookup(link.access_address, link.channel_of(4), 4 * span)[1], 0)
         self.assertEqual((link.event, table.counters["resync_ok"]), (2, 0))
 
+    def test_learned_link_across_the_counter_wrap(self):
+        # Followed for 65,546 events at 7.5 ms. The unmapped channels come from the recurrence
+        # of the specification, lastUnmappedChannel + hop modulo 37, with every channel used.
+        table = link_table.LinkTable()
+        learner = link_table.Learner(table)
+        request = ble.connect_ind(bytes(6), bytes.fromhex("112233445566"), 0x50654AD3, 0, csa.ALL_CHANNELS, 10,
+                                  interval=6)
+        link = learner.packet(37, request, True, 0)
+        span = 6 * link_table.FRAMES_PER_INTERVAL_UNIT
+        unmapped = 0
+        flags = []
+        for event in range(65546):
+            unmapped = (unmapped + 10) % 37
+            flags.append(table.lookup(link.access_address, unmapped, event * span + 40)[1])
+        self.assertTrue(all(flags))
+        self.assertEqual(link.event, 65545 % csa.CSA1_COUNT_MODULUS)
+        self.assertEqual(table.counters["hop_miss"], 0)
+
+    def test_written_links_across_the_counter_wrap(self):
+        # CSA #1 written at event 65531 with hop 10 goes on to unmapped channels 26, 36, 9, 19
+        # and 29 after the wrap. CSA #2 takes the wrapped counter by definition.
+        table = link_table.LinkTable()
+        first = link_table.Link(0x50654AD3, 0, csa.ALL_CHANNELS, 10, 0, interval=1).start_at(65531, 0)
+        second = link_table.Link(SAMPLE_ADDRESS, 0, csa.ALL_CHANNELS, 0, 1, interval=1).start_at(65531, 0)
+        table.install(first)
+        table.install(second)
+        span = link_table.FRAMES_PER_INTERVAL_UNIT
+        channels = []
+        for event in range(65531, 65541):
+            frame = (event - 65531) * span + 40
+            self.assertEqual(table.lookup(first.access_address, (10 * (event + 1)) % 37, frame)[1], 1)
+            self.assertEqual(table.lookup(second.access_address, csa.csa2(SAMPLE_ADDRESS, csa.ALL_CHANNELS,
+                                                                          event & 0xFFFF), frame)[1], 1)
+            channels.append(first.channel)
+        self.assertEqual(channels[5:], [26, 36, 9, 19, 29])
+        self.assertEqual((first.event, second.event), (65540 - csa.CSA1_COUNT_MODULUS, 4))
+
 
 class RecordsAndBuffer(unittest.TestCase):
     def test_record_length_rule(self):
@@ -324,7 +361,7 @@ class CommittedVectors(unittest.TestCase):
         with tempfile.TemporaryDirectory() as folder:
             subprocess.run([sys.executable, str(ROOT / "model" / "matcher_vectors.py"), folder],
                            check=True, capture_output=True)
-            for name in ("csa.hex", "links.hex", "follow.hex"):
+            for name in ("csa.hex", "links.hex", "follow.hex", "wrap.hex"):
                 self.assertTrue(filecmp.cmp(Path(folder) / name, ROOT / "tests" / "cases" / "matcher" / name,
                                             shallow=False), f"matcher/{name} differs from the generator")
 

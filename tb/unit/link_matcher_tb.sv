@@ -68,6 +68,8 @@ module link_matcher_tb;
   string       vector_file;
   logic [31:0] walk [0:4095];
   string       walk_file;
+  logic [31:0] wrap [0:16383];
+  string       wrap_file;
 
   function automatic logic [31:0] link_address(input int link);
     return vectors[1 + STRIDE * link];
@@ -450,6 +452,16 @@ module link_matcher_tb;
       $finish;
     end
 
+    if (!$value$plusargs("wrap=%s", wrap_file)) begin
+      wrap_file = "tests/cases/matcher/wrap.hex";
+    end
+    wrap[0] = 32'hFFFF_FFFF;
+    $readmemh(wrap_file, wrap);
+    if (wrap[0] == 32'hFFFF_FFFF) begin
+      $display("BENCH FAIL link_matcher: cannot read %s", wrap_file);
+      $finish;
+    end
+
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
@@ -674,6 +686,87 @@ module link_matcher_tb;
     end
     check(count_hop_miss == hop_misses_before, $sformatf("repeated channel, long interval: %0d hop misses",
           count_hop_miss - hop_misses_before));
+
+    // Across the wrap of connEventCounter, from the reference model. Two CSA #1 links
+    // written over the ring at events 65531 and 65533 (the second resyncs over the wrap),
+    // a CSA #2 link written at 65531 that resyncs over it, and a CSA #1 link inserted at
+    // event 0 and followed past event 65536. After every packet the hop flag, the
+    // record's dynamic bytes and the resync count must match the model's.
+    begin
+      int          links;
+      int          packets;
+      int          position;
+      int          link;
+      logic [31:0] address [4];
+      logic [7:0]  index [4];
+      logic [31:0] control;
+      logic [31:0] expected_record;
+      logic [31:0] expected_anchor;
+      logic [111:0] record;
+      errors_before = errors;
+      hop_misses_before = count_hop_miss;
+      resyncs_before = count_resync;
+      links = int'(wrap[0]);
+      position = 3;
+      for (link = 0; link < links; link++) begin
+        address[link] = wrap[position];
+        control = wrap[position + 1];
+        record = {wrap[position + 6][15:0], wrap[position + 5], wrap[position + 4], wrap[position + 3]};
+        index[link] = control[7:0];
+        if (control[8]) begin
+          @(negedge clk);
+          ins_req = 1'b1;
+          ins_aa = address[link];
+          ins_crc_init = record[23:0];
+          ins_chmap = record[60:24];
+          ins_hop = record[65:61];
+          ins_csa2 = record[66];
+          ins_interval = control[23:12];
+          ins_timeout = 12'd100;
+          ins_frame = wrap[position + 2];
+          @(negedge clk);
+          finish_insert();
+          wait_idle();
+        end else begin
+          ring_access(2'd1, index[link], address[link], record, 1'b0);
+        end
+        position += 7;
+      end
+      packets = int'(wrap[position]);
+      position++;
+      for (int packet = 0; packet < packets; packet++) begin
+        control = wrap[position];
+        expected_record = wrap[position + 2];
+        expected_anchor = wrap[position + 3];
+        link = int'(control[7:0]);
+        detect_and_commit(address[link], control[13:8], wrap[position + 1]);
+        check(got_hit && got_hop_ok == control[16], $sformatf("wrap packet %0d, link %0d: hit %0d hop_ok %0d",
+              packet, link, got_hit, got_hop_ok));
+        index[link] = got_link;
+        wait_idle();
+        ring_read(got_link);
+        check(record_counter(read_record) == expected_record[15:0] &&
+              record_chan_event(read_record) == expected_record[21:16] &&
+              record_chan_next(read_record) == expected_record[29:24] &&
+              read_record[111:104] == expected_anchor[7:0],
+              $sformatf("wrap packet %0d, link %0d: record e %0d ch %0d %0d anchor %h, model e %0d ch %0d %0d anchor %h",
+              packet, link, record_counter(read_record), record_chan_event(read_record),
+              record_chan_next(read_record), read_record[111:104], expected_record[15:0], expected_record[21:16],
+              expected_record[29:24], expected_anchor[7:0]));
+        check(count_resync - resyncs_before == int'(expected_anchor[31:8]),
+              $sformatf("wrap packet %0d: %0d resyncs, model %0d", packet, count_resync - resyncs_before,
+              expected_anchor[31:8]));
+        position += 4;
+      end
+      check(count_hop_miss - hop_misses_before == int'(wrap[1]) && count_resync - resyncs_before == int'(wrap[2]),
+            $sformatf("wrap: %0d hop misses and %0d resyncs, model %0d and %0d", count_hop_miss - hop_misses_before,
+            count_resync - resyncs_before, wrap[1], wrap[2]));
+      $display("link_matcher: wrap of %0d packets, %0d resyncs, %0d errors", packets, count_resync - resyncs_before,
+               errors - errors_before);
+      for (link = 0; link < links; link++) begin
+        ring_access(2'd2, index[link], 32'd0, 112'd0, 1'b0);
+      end
+    end
 
     // Random walks of three links from the reference model, with lost events
     // and runs of up to 30, replies, late first packets and up to 500 ppm of
