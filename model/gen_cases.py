@@ -858,6 +858,67 @@ def case_missed_events():
     return case
 
 
+def case_counter_wrap():
+    case = Case("counter_wrap", 65)
+    case.flags |= FLAG_LINKS | FLAG_RESYNC
+    span = link_table.FRAMES_PER_INTERVAL_UNIT
+    slot = 110 * US
+
+    # Three links step through the wrap side by side, one event per 110 us slot. Each
+    # slot's channels must differ between the links.
+    followed = case.new_link()
+    followed.hop = 10
+    resynced = case.new_link(avoid_sets={link_table.set_index(followed.access_address)})
+    resynced.hop = 9
+    plans = [
+        (followed, 65533, [65534, 65535, 65536, 65536, 65537], "CSA #1, hop 10"),
+        (resynced, 65533, [65537, 65538], "CSA #1, hop 9, events 65534 to 65536 lost"),
+    ]
+
+    def apart(link):
+        return all(link.channel_of(event) not in
+                   {other.channel_of(events[number]) for other, _, events, _ in plans if number < len(events)}
+                   for number, event in enumerate(range(65534, 65538)))
+
+    while True:
+        hopping = case.new_link(csa2=1, avoid_sets={link_table.set_index(link.access_address)
+                                                    for link, _, _, _ in plans})
+        if apart(hopping):
+            break
+    plans.append((hopping, 65533, [65534, 65535, 65536, 65537], "CSA #2"))
+
+    # timestamp of the first slot's packets, 19.5 us into the case
+    timestamp = 120
+    for link, first, events, label in plans:
+        link.interval = 1
+        link.start_at(first, timestamp - (events[0] - first) * span)
+        case.links.append(link)
+        for number, event in enumerate(events):
+            pdu = ble.data_pdu(b"", sn=event & 1)
+            name = f"{label}: event {event}" + (" reply" if events[:number].count(event) else "")
+            case.add_data(start_for_timestamp(timestamp) + number * slot, link, link.channel_of(event), pdu, name)
+    case.total = max(packet.end for packet in case.packets) + 20 * US
+
+    lines = []
+    for link, first, events, label in plans:
+        channels = ", ".join(f"{event}: {link.channel_of(event)}" for event in sorted(set(events)))
+        lines.append(f"0x{link.access_address:08X} ({label}) has channels {channels}")
+    case.notes.append(
+        "Three installed links at event 65533 with an interval of 1.25 ms, whose event counters "
+        "wrap during the case. " + ". ".join(lines) + ". Each link sends an empty PDU per slot "
+        "of 110 us, so the events come closer than their nominal times. The hop advance does not "
+        "depend on that, and each packet after the first comes less than one interval after the "
+        "anchor that the previous packet set. The first link's first packet comes one interval "
+        "after its anchor and advances it, and so do the CSA #2 link's. Event 65536 of the first "
+        "link has a reply. The second link's first packet comes four intervals after its anchor "
+        "on a channel that the record does not hold, so it has hop_ok = 0 and counts in HOP_MISS, "
+        "and it is found as event 65537 by a resync (RESYNC). Every other packet has hop_ok = 1. "
+        "The anchor in links.hex is a frame number relative to the first sample. The record's "
+        "anchor byte rounds it down by less than one anchor unit for any testbench frame offset, "
+        "which leaves the events since the anchor unchanged.")
+    return case
+
+
 STRONG_CHANNEL = 20
 # channel of each copy, its delay in samples and its level in dB
 COPIES = [(18, 0, -45.0), (27, 0, -42.0), (5, 80, -39.0), (1, 160, -36.0), (9, 160, -33.0)]
@@ -1031,6 +1092,7 @@ BUILDERS = {
     "full_set": case_full_set,
     "single_connect": case_single_connect,
     "missed_events": case_missed_events,
+    "counter_wrap": case_counter_wrap,
     "ready_stall": case_ready_stall,
     "insert_hit": case_insert_hit,
     "parity_window": case_parity_window,

@@ -752,9 +752,11 @@ module ble_capture_tb;
   endtask
   // Detection rules of the demodulator: end
 
+  // Lost events, then links across the event counter wrap
   task automatic run_missed();
     reset_all();
     play_case("missed_events", 100);
+    play_case("counter_wrap", 100);
   endtask
 
   // Thirteen long packets with ready toggling, then forty with ready held low for the whole case,

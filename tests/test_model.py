@@ -344,7 +344,7 @@ class CommittedVectors(unittest.TestCase):
     def test_vectors_are_up_to_date(self):
         cases = ["offsets", "learn_csa1", "learn_csa2", "full_set", "missed_events", "learn_remap", "ready_stall",
                  "insert_hit", "parity_window", "near_far", "tone_tail", "strong_copy", "address_in_payload",
-                 "reset_burst", "single_connect"]
+                 "reset_burst", "single_connect", "counter_wrap"]
         with tempfile.TemporaryDirectory() as folder:
             subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), *cases, "--out", folder],
                            check=True, capture_output=True)
