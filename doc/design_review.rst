@@ -226,14 +226,17 @@ same tests found next to them.
      - The link record was said to need 140 bits for an interval up to
        3,200 units, a 15-bit anchor, the supervision timeout and CSA #1's
        last unmapped channel. It fits 112 bits, since the anchor is a byte
-       scaled to the interval and the unmapped channel follows from e. What
-       it gives up is a resync above 638.75 ms or after about 25 lost events
-       in a row, and it ages links in ticks instead of by their timeout.
+       scaled to the interval and the unmapped channel follows from e, which
+       for a CSA #1 link wraps at 65,527 (a multiple of 37) instead of
+       65,536. What it gives up is a resync above 638.75 ms or after about
+       25 lost events in a row, and it ages links in ticks instead of by
+       their timeout.
      - low
      - No change to the layout. The limits are stated in the specification,
        including AGE_TICK of at least 4,572 ms for a 32 s timeout.
      - tb/unit/link_matcher_tb.sv with intervals of 511, 512 and 3,200
-       units and a 32 s timeout.
+       units and a 32 s timeout, and links across the counter wrap;
+       +test=missed with the counter_wrap case.
    * - SR4
      - A full-scale packet with little noise leaves copies about 60 dB down
        on other channels, from the 8-bit rounding of the samples. The copies

@@ -549,6 +549,17 @@ are not stored. An invalidate clears the way's valid bit. A write made while
 lrec_parity_inject is set stores inverted parity in every byte of the
 record, and the first commit that hits it then evicts the way.
 
+A host that writes the record of a running connection sets its event
+counter by the link's algorithm. For a CSA #2 link it is connEventCounter of
+event e. For a CSA #1 link the field counts events modulo 65,527, so that
+hop times (e+1) modulo 37 stays the unmapped channel of event e after
+connEventCounter wraps. The host writes the number of events since the
+connection's first event modulo 65,527, or any value whose hop times
+(value+1) modulo 37 is the unmapped channel of event e. Until
+connEventCounter first wraps this is connEventCounter itself, because
+65,527 to 65,535 are taken modulo 65,527 at the next advance. A read of a
+CSA #1 link returns the count modulo 65,527.
+
 Records
 -------
 

@@ -680,8 +680,9 @@ When idle, the engine picks its work in this order: tag clear, ring access,
 follow-up queue, insert, ageing scan.
 
 The CSA unit is multi-cycle with one short step per cycle. For CSA #1 the
-unmapped channel is hop times (e+1) mod 37, computed from e, because the
-last unmapped channel starts at 0. For CSA #2 it runs the three permute and
+unmapped channel is hop times (e+1) mod 37, computed from the record's
+counter e, which for a CSA #1 link wraps at 65,527 (see `Link record`_).
+For CSA #2 it runs the three permute and
 multiply-add rounds one per cycle, with the channel identifier
 aa[31:16] XOR aa[15:0]. The modulo 37 is a serial reduction. Only when the
 unmapped channel is unused does the unit count the used channels and scan the
@@ -1117,10 +1118,26 @@ most 25 events after the stored event e, and when the packet arrives between
 anchor of its event. The unit of up to 0.20 of an interval and the margin
 of 1/16 take the rest of the interval.
 
-The event counter covers CSA #1 as well, because its last unmapped channel
-is hop times (e+1) modulo 37 and needs no field of its own. The record has
-no room for an interval above 511 units or for the supervision timeout, and
-we accept what this costs:
+CSA #1 carries its last unmapped channel from one event to the next. That
+channel starts at 0 and grows by the hop at every event, so it is hop times
+(e+1) modulo 37 as long as e counts every event modulo a multiple of 37.
+connEventCounter wraps at 65,536, which is 9 modulo 37, so the record's
+counter follows the algorithm of its link instead:
+
+* For a CSA #1 link the counter wraps at 65,527 (37 times 1,771), so the
+  unmapped channel needs no field of its own. For example, the
+  connection's event 65,536 is counter 9, and with hop 10 its unmapped
+  channel is 10 times 10 modulo 37, which is 26.
+* For a CSA #2 link the counter is connEventCounter and wraps at 65,536,
+  because that algorithm takes the 16-bit counter by definition.
+
+An insert starts the counter at 0, and every advance and resync wraps it as
+above. The wrap is an adder beside the engine's counter adder, off the
+lookup path. What a host writes into the counter is given in the ble_capture
+interface, Ring access to the link table.
+
+The record has no room for an interval above 511 units or for the
+supervision timeout, and we accept what this costs:
 
 * A link with an interval above 638.75 ms is followed hop by hop, with the
   590 ms rule for a repeated channel, but after a lost event it is never
