@@ -696,3 +696,12 @@ that change do not compare.
      - n/a
      - not run
      - database, DEF, GDS and SPEF equal to candidate-2's; every hand-off view read back (runs/eco-counter-hold.rst)
+   * - csa1-wrap-1
+     - 5882aaf (benches of 1709902)
+     - unit benches, model tests and top-level bench before and after the fix
+     -
+     -
+     -
+     -
+     -
+     - CSA #1 link across the event counter wrap: link matcher bench FAIL with 2,753 errors before, PASS after; +test=missed FAIL before (HOP_MISS +5 for 1), PASS after (runs/csa1-wrap-1.rst)
