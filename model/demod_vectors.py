@@ -116,6 +116,41 @@ EARLY_COPIES = [
     (29, 0, -36.0, 1),
 ]
 
+# Packets whose carrier is off centre, as a transmitter within the Bluetooth Core Specification,
+# Vol 6, Part A, section 3.1 may send them: three at each offset, link packets with PDUs of 10
+# to 40 bytes and ADV_IND-sized PDUs on the advertising channels, 40 dB over noise, one at a
+# time on each channel. The fields are those above, then the centre offset in Hz and the drift
+# as (start in us, rate in Hz/us, total in Hz) or None.
+OFFSET_FIRST_FRAME = 6400
+OFFSET_SPACING = 330
+
+
+def offset_packets():
+    packets = []
+    channels = [3, 37, 19, 38, 27, 39]
+    addresses = [0x50654A3B, ADV_AA, 0x71764129, ADV_AA, 0x50654A3B, ADV_AA]
+    lengths = [8, 20, 24, 14, 38, 20]
+    number = 0
+    for centre_khz in (40, -40, 75, -75, 100, -100, 150, -150):
+        for repeat in range(3):
+            slot = number % len(channels)
+            timing = (0.15 * number) % 1.0
+            first_frame = OFFSET_FIRST_FRAME + OFFSET_SPACING * number
+            packets.append((channels[slot], round(timing, 2), addresses[slot], lengths[slot], first_frame, 12000,
+                            "", 40.0, 0.0, centre_khz * 1e3, None))
+            number += 1
+    return packets
+
+
+OFFSET_PACKETS = offset_packets()
+
+# A 251-byte link packet that starts 100 kHz off and drifts by 50 kHz at 400 Hz/us, from 200 us
+# after its first preamble bit
+DRIFT_PACKETS = [
+    (16, 0.3, 0x71764129, 251, OFFSET_FIRST_FRAME + OFFSET_SPACING * len(OFFSET_PACKETS), 12000, "", 40.0, 0.0,
+     100e3, (200.0, 400.0, 50e3)),
+]
+
 # cfg_capture_en is held low over these frame indices (packet on channel 25)
 CAPTURE_OFF = (850, 900)
 
@@ -162,7 +197,19 @@ def phase_step(u, sigma):
     return g(u + 0.5) - g(u - 0.5)
 
 
-def modulate(levels, offset, amplitude, start_phase, count, drift_ppm=0.0):
+def carrier_phase(time_us, centre_hz, ramp):
+    """Phase in radians of a carrier that sits centre_hz off and then drifts. ramp is None or
+    (start in us, rate in Hz/us, total in Hz)."""
+    phase = centre_hz * time_us * 1e-6
+    if ramp is not None:
+        start, rate, total = ramp
+        span = abs(total / rate)
+        elapsed = min(max(time_us - start, 0.0), span)
+        phase += (0.5 * rate * elapsed * elapsed + total * max(time_us - start - span, 0.0)) * 1e-6
+    return 2.0 * math.pi * phase
+
+
+def modulate(levels, offset, amplitude, start_phase, count, drift_ppm=0.0, centre_hz=0.0, ramp=None):
     sigma = math.sqrt(math.log(2.0)) / (2.0 * math.pi * BT)
     passed = [0]
     for level in levels:
@@ -175,7 +222,7 @@ def modulate(levels, offset, amplitude, start_phase, count, drift_ppm=0.0):
         phase = passed[low]
         for k in range(low, high):
             phase += levels[k] * phase_step(t - k - 0.5, sigma)
-        phase = math.pi * MODULATION_INDEX * phase + start_phase
+        phase = math.pi * MODULATION_INDEX * phase + start_phase + carrier_phase(n / 2.0, centre_hz, ramp)
         re = int(round(amplitude * math.cos(phase)))
         im = int(round(amplitude * math.sin(phase)))
         samples.append((max(-32768, min(32767, re)), max(-32768, min(32767, im))))
@@ -239,16 +286,18 @@ def main():
     last_frame = 0
 
     plain = [packet + (None, 0.0) for packet in PACKETS]
+    centred = [packet + (0.0, None) for packet in plain + NOISY_PACKETS + STRONG_PACKETS + EARLY_PACKETS
+               + PARITY_PACKETS + EARLY_STRONG_PACKETS]
     waves = []
-    for channel, offset, aa, length, first_frame, amplitude, flags, snr_db, drift_ppm in \
-            plain + NOISY_PACKETS + STRONG_PACKETS + EARLY_PACKETS + PARITY_PACKETS + EARLY_STRONG_PACKETS:
+    for channel, offset, aa, length, first_frame, amplitude, flags, snr_db, drift_ppm, centre_hz, ramp in \
+            centred + OFFSET_PACKETS + DRIFT_PACKETS:
         bits, received, link = build_packet(rng, channel, aa, length, flags)
         lead = [0] * LEAD_SYMBOLS
         if "early" in flags:
             lead[-1] = -1 if bits[0] else 1
         levels = lead + [1 if bit else -1 for bit in bits] + [0] * TRAIL_SYMBOLS
         count = 2 * len(levels)
-        samples = modulate(levels, offset, amplitude, rng.uniform(0, 2 * math.pi), count, drift_ppm)
+        samples = modulate(levels, offset, amplitude, rng.uniform(0, 2 * math.pi), count, drift_ppm, centre_hz, ramp)
         if snr_db is not None:
             sigma = amplitude / math.sqrt(2.0 * 10 ** (snr_db / 10))
             samples = [(re + rng.gauss(0.0, sigma), im + rng.gauss(0.0, sigma)) for re, im in samples]
@@ -277,9 +326,10 @@ def main():
             words.append(sum(byte << (8 * position) for position, byte in enumerate(chunk)))
         expected.extend(words)
 
+    centred_waves = len(centred)
     copy_sets = [(COPIES, len(PACKETS) + len(NOISY_PACKETS)),
-                 (PARITY_COPIES, len(waves) - len(EARLY_STRONG_PACKETS) - len(PARITY_PACKETS)),
-                 (EARLY_COPIES, len(waves) - len(EARLY_STRONG_PACKETS))]
+                 (PARITY_COPIES, centred_waves - len(EARLY_STRONG_PACKETS) - len(PARITY_PACKETS)),
+                 (EARLY_COPIES, centred_waves - len(EARLY_STRONG_PACKETS))]
     for copies, first_source in copy_sets:
         for channel, source, level_db, shift in copies:
             first_frame, samples = waves[first_source + source]
@@ -298,7 +348,7 @@ def main():
         link_words.extend([aa, (link << 24) | crc_init, hop_ok | (dropped << 1) | (parity_err << 2)])
 
     packet_count = sum(1 for packet in PACKETS + NOISY_PACKETS + STRONG_PACKETS + EARLY_PACKETS
-                       + EARLY_STRONG_PACKETS if "miss" not in packet[6])
+                       + EARLY_STRONG_PACKETS + OFFSET_PACKETS + DRIFT_PACKETS if "miss" not in packet[6])
     # Every packet of a link with a parity error is committed once, and no copy is
     parity_addresses = {link[0] for link in LINKS if link[5]}
     parity_commits = sum(1 for packet in PACKETS + NOISY_PACKETS + STRONG_PACKETS + EARLY_PACKETS + PARITY_PACKETS

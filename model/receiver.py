@@ -5,6 +5,7 @@ from dataclasses import dataclass
 import numpy as np
 
 import ble
+import offset
 import rf
 
 BRANCHES = 40
@@ -37,12 +38,10 @@ def channelize(samples):
     return bins[:, order]
 
 
-def discriminate(channel_samples):
-    # Phase step over one symbol, which is two frames at 2 Msps
-    product = channel_samples[2:] * np.conj(channel_samples[:-2])
-    angle = np.zeros(len(channel_samples))
-    angle[2:] = np.angle(product)
-    return angle
+def angles(channel_samples):
+    """Phase angle of each channel sample in 1/256 turn, as the demodulator's CORDIC gives it
+    to within one step."""
+    return offset.quantize(np.angle(channel_samples))
 
 
 @dataclass
@@ -64,28 +63,60 @@ COPY_MARGIN_DB = 30.0
 COPY_WINDOW = (-4, 4)
 
 
-def matches(angle, known):
-    """Frames and addresses where a sample phase holds the preamble and a known access address."""
-    decisions = (angle > 0).astype(np.uint8)
-    windows = {}
+# The demodulator's window: 38 strong steps and the last six preamble bits
+STRONG_STEPS = 38
+PREAMBLE_BITS = 6
+
+
+def search(angle, known):
+    """Runs the demodulator's search over both sample phases of one channel, with the offset
+    estimate of model/offset.py. Returns the frames and addresses that hold a known access
+    address with its preamble in a strong window, each with the offset code that the detection
+    writes, and the bit decided at every frame. Every window match leaves the word as a
+    lookup miss would, since the later passes of a held detection are decoded apart."""
+    decisions = np.zeros(len(angle), dtype=np.uint8)
+    hits = []
     for phase in (0, 1):
-        stream = decisions[phase::2]
-        value = 0
-        hits = []
-        for symbol, bit in enumerate(stream):
-            value = ((value >> 1) | (int(bit) << 39)) & ((1 << 40) - 1)
-            if symbol < 39:
-                continue
-            address = value >> 8
-            if address not in known:
-                continue
-            expected = 0
-            for index, preamble_bit in enumerate(ble.preamble_bits(address)):
-                expected |= int(preamble_bit) << index
-            if (value & 0xFF) == expected:
-                hits.append((2 * symbol + phase, address))
-        windows[phase] = hits
-    return sorted(windows[0] + windows[1])
+        word = offset.Phase()
+        run = 0
+        window = 0
+        for frame in range(phase, len(angle), 2):
+            step, bit, weak = word.step(int(angle[frame]))
+            decisions[frame] = bit
+            strong = run >= STRONG_STEPS - 1 and not weak
+            run = 0 if weak else min(run + 1, 63)
+            window = (window >> 1) | (bit << (STRONG_STEPS - 1))
+            first = (window >> PREAMBLE_BITS) & 1
+            pattern = 0x15 if first else 0x2A
+            if strong and (window & 0x3F) == pattern:
+                address = window >> PREAMBLE_BITS
+                if address in known:
+                    hits.append((frame, address, offset.candidate_offset(word.offset)))
+                word.detect(int(angle[frame]), bit)
+                run = 40
+            else:
+                word.search(int(angle[frame]), step, bit)
+    return sorted(hits), decisions
+
+
+def receive_bits(angle, frame, candidate, count):
+    """Bits after a detection at frame, from the two wait passes on with the offset that the
+    detection wrote, then with the receive rule."""
+    word = offset.Phase()
+    word.offset = 2 * candidate
+    word.reference = (int(angle[frame]) + 8 * candidate) & 0xFF
+    bits = []
+    for position in range(count):
+        index = frame + 2 * (position + 1)
+        if index >= len(angle):
+            break
+        step, bit, _ = word.step(int(angle[index]))
+        bits.append(bit)
+        if position < 2:
+            word.hold(int(angle[index]))
+        else:
+            word.receive(int(angle[index]), step)
+    return np.array(bits, dtype=np.uint8)
 
 
 def is_copy(channel, frame, address, level, found):
@@ -98,72 +129,61 @@ def is_copy(channel, frame, address, level, found):
 
 
 def decode_channel(channel, angle, known, crc_init_of, candidates=None, copy=lambda frame, address: False):
-    """Decodes the packets of one channel from its matches.
+    """Decodes the packets of one channel from its window matches.
 
     The first phase to detect owns the packet, and the other phase waits until the
     packet ends. A match that copy() declares a copy of a louder one is dropped and leaves
     the channel free.
     """
-    decisions = (angle > 0).astype(np.uint8)
-    frames = len(decisions)
-    if candidates is None:
-        candidates = matches(angle, known)
-    strength = np.abs(angle)
+    hits, decisions = search(angle, known)
+    if candidates is not None:
+        hits = candidates
     busy_until = -1
     found = []
-    for number, (frame, address) in enumerate(candidates):
+    for frame, address, candidate in hits:
         if frame <= busy_until or copy(frame, address):
             continue
-
-        # A phase that sits half a symbol off can still match the access address by luck
-        # at the bit edges. When the other phase matches one frame later, we keep the
-        # phase with the larger discriminator output over the 40 bits.
-        following = [item for item in candidates[number + 1:number + 3] if item == (frame + 1, address)]
-        if following:
-            here = strength[frame - 78:frame + 1:2].sum()
-            there = strength[frame - 77:frame + 2:2].sum()
-            if there > here:
-                continue
         phase = frame & 1
-        stream = decisions[phase::2]
-        first = frame // 2 + 1
-        header = ble.bytes_from_bits(stream[first:first + 16] ^ ble.whitening_sequence(channel, 16))
-        if len(header) < 2:
+        header_bits = receive_bits(angle, frame, candidate, 16)
+        if len(header_bits) < 16:
             continue
+        header = ble.bytes_from_bits(header_bits ^ ble.whitening_sequence(channel, 16))
         total = 8 * (2 + header[1] + 3)
-        if first + total > len(stream):
+        air = receive_bits(angle, frame, candidate, total)
+        if len(air) < total:
             continue
-        body = stream[first:first + total] ^ ble.whitening_sequence(channel, total)
+        body = air ^ ble.whitening_sequence(channel, total)
         raw = ble.bytes_from_bits(body)
         pdu, crc = raw[:-3], raw[-3:]
         crc_init = crc_init_of(address)
-        other = decisions[1 - phase::2]
-        start = frame // 2 - 39
-        other_first = start if phase == 0 else start + 1
+        start = frame - 2 * 39
+        other_start = start - 1 if phase else start + 1
+        window = decisions[start:frame + 1:2]
+        other = decisions[max(other_start, 0):other_start + 2 * (40 + total):2]
         found.append(Detection(
             channel, address, frame, phase, pdu, crc, ble.crc24(pdu, crc_init) == crc,
-            stream[start:first + total], other[max(other_first, 0):other_first + 40 + total]))
-        busy_until = 2 * (first + total) + phase
+            np.concatenate([window, air]), other))
+        busy_until = frame + 2 * total + phase
     return found
 
 
 def receive(samples, access_addresses, crc_init_of, channel_samples=None):
     if channel_samples is None:
         channel_samples = channelize(samples)
-    angles = []
+    channels = []
     found = []
     for channel in range(40):
         known = set(access_addresses)
         if channel < 37:
             known.discard(ble.ADV_ACCESS_ADDRESS)
-        angle = discriminate(channel_samples[:, channel])
+        angle = angles(channel_samples[:, channel])
         level = 20 * np.log10(np.abs(channel_samples[:, channel]) + 1e-9)
-        candidates = matches(angle, known)
-        angles.append((known, angle, candidates))
-        found += [(channel, frame, address, level[frame]) for frame, address in candidates]
+        candidates, _ = search(angle, known)
+        channels.append((known, angle, candidates))
+        found += [(channel, frame, address, level[frame]) for frame, address, _ in candidates]
 
     detections = []
-    for channel, (known, angle, candidates) in enumerate(angles):
+    for channel, (known, angle, candidates) in enumerate(channels):
         levels = {(frame, address): level for other, frame, address, level in found if other == channel}
 
         def copy(frame, address, channel=channel, levels=levels):

@@ -1,7 +1,9 @@
 // The demodulator runs one state-update pass per channel sample, all passes the same length.
 // A pass reads the 64-bit word of its channel and sample phase, turns the phase step over one
-// symbol into a bit, and either searches for preamble and access address or dewhitens, runs
-// CRC-24 and assembles bytes. A detecting pass looks its address up and merges the answer into
+// symbol, less the carrier offset that the word holds, into a bit, and either searches for
+// preamble and access address or dewhitens, runs CRC-24 and assembles bytes. Each word keeps its
+// own offset estimate and stores its angle with the estimate added, so the next pass gets the
+// corrected step from a single subtraction. A detecting pass looks its address up and merges the answer into
 // its own write-back twelve cycles later, where a miss returns to search and anything else
 // becomes a candidate holding its link index. Two symbols later the candidate is dropped if
 // another channel holds the same address at least 30 dB louder, and otherwise committed by
@@ -74,15 +76,24 @@ module demod #(
   // A copy is at least 20 quarter octaves (30.1 dB) below a loud detection of its address
   localparam logic [7:0] COPY_MARGIN = 8'd20;
 
-  // State word, bits 63:62 are never used
-  //   all modes   [7:0] angle, [9:8] mode
-  //   search      [49:10] last 40 bits, newest in 49, [55:50] strong decisions in a row
-  //   candidate   [17:10] link index, [49:18] address, [56:50] level, [57] advertising,
-  //               [58] first wait done, [59] first header bit, [60] second header bit,
-  //               [61] lookup dropped
-  //   receive     [33:10] crc, [40:34] whitening, [48:41] byte, [51:49] bit count,
-  //               [60:52] bytes left, [61] length known
-  localparam int WORD_BITS = 62;
+  // State word
+  //   all modes   [7:0] angle plus offset, [9:8] mode
+  //   search      [47:10] last 38 bits, newest in 47, [53:48] strong decisions in a row,
+  //               [58:54] offset, [62:59] previous step, [63] step moved
+  //   candidate   [17:10] link index, [49:18] address, [56:50] level, [57] first wait done,
+  //               later second header bit, [58] first header bit, [59] lookup dropped,
+  //               [63:60] offset in 8 units
+  //   receive     [33:10] crc, [40:34] whitening, [48:41] byte behind a marker bit,
+  //               [57:49] bytes left, [62:58] offset, [63] last vote up
+  localparam int WORD_BITS = 64;
+
+  // Offsets are signed codes of 4 units of 1/256 turn, 8 units in a candidate
+  localparam logic signed [4:0] OFFSET_LOW = -5'sd11;
+  localparam logic signed [4:0] OFFSET_HIGH = 5'sd11;
+
+  // Bytes left before the length is known
+  localparam logic [8:0] LEFT_FIRST = 9'h1FF;
+  localparam logic [8:0] LEFT_LENGTH = 9'h1FE;
 
   // Initialization clear
   logic       clearing;
@@ -225,7 +236,7 @@ module demod #(
   logic [WORD_BITS-1:0] read_word;
 
   always_ff @(posedge clk) begin
-    read_word <= {rd_data_high[WORD_BITS-33:0], rd_data_low};
+    read_word <= {rd_data_high, rd_data_low};
   end
 
   // The two loudest recent held detections, age 7 when empty or expired
@@ -236,15 +247,26 @@ module demod #(
   logic [2:0]  loud_age   [LOUD_ENTRIES];
   logic        copy_of    [LOUD_ENTRIES];
 
-  // Discriminate over one symbol
+  // Discriminate over one symbol. The stored angle already holds the offset estimate.
   logic [7:0]           angle_step;
+  logic                 step_weak;
+  logic [4:0]           previous_code;
   logic                 symbol_bit;
   logic                 symbol_weak;
+  logic [7:0]           symbol_step;
+  logic [7:0]           symbol_previous;
   logic [WORD_BITS-1:0] symbol_word;
   logic [6:0]           symbol_level;
   logic                 symbol_copy;
 
   assign angle_step = angle - read_word[7:0];
+
+  // Weak from -12 to +11
+  assign step_weak = (angle_step[7:4] == 4'b0000 && angle_step[3:0] < 4'd12) ||
+                     (angle_step[7:4] == 4'b1111 && angle_step[3:0] >= 4'd4);
+
+  // Previous step of a search word, 8 q + 4 around +48 after a 1 and -48 after a 0
+  assign previous_code = {read_word[62], read_word[62:59]} + (read_word[47] ? 5'sd6 : -5'sd6);
 
   always_comb begin
     for (int entry = 0; entry < LOUD_ENTRIES; entry++) begin
@@ -255,7 +277,9 @@ module demod #(
 
   always_ff @(posedge clk) begin
     symbol_bit <= ~angle_step[7];
-    symbol_weak <= angle_step[7:4] == 4'b0000 || angle_step[7:4] == 4'b1111;
+    symbol_weak <= step_weak;
+    symbol_step <= angle_step;
+    symbol_previous <= {previous_code, 3'b100};
     symbol_word <= {read_word[WORD_BITS-1:8], angle};
     symbol_level <= level;
     symbol_copy <= copy_of[0] || copy_of[1];
@@ -272,13 +296,14 @@ module demod #(
   logic        receiving;
   logic        ending;
   logic        searching;
-  logic [39:0] shift_next;
+  logic [37:0] shift_next;
   logic [5:0]  strong_run;
   logic [5:0]  strong_next;
   logic        strong_window;
-  logic [7:0]  preamble_want;
+  logic [5:0]  preamble_want;
   logic        preamble_ok;
   logic        advert_aa;
+  logic        advert_word;
   logic        advert_channel;
   logic        detect;
 
@@ -287,26 +312,77 @@ module demod #(
   assign ending = symbol_mode == MODE_ENDING;
   assign searching = symbol_mode == MODE_SEARCH;
 
-  assign shift_next = {symbol_bit, symbol_word[49:11]};
+  assign shift_next = {symbol_bit, symbol_word[47:11]};
 
   // A sample phase that sits near the symbol centres can still match by luck, with phase
-  // steps close to zero at every bit change. We only let a phase detect when none of the 40
-  // steps of the window lies between -16 and +15 (of 256), so that the better phase owns it.
-  assign strong_run = symbol_word[55:50];
+  // steps close to zero at every bit change. We only let a phase detect when none of the last
+  // 38 steps lies between -12 and +11 (of 256), so that the better phase owns it. The first two
+  // preamble steps are left out because the offset estimate is still settling on them.
+  assign strong_run = symbol_word[53:48];
   assign strong_next = symbol_weak ? 6'd0 : (strong_run == 6'd63 ? 6'd63 : strong_run + 6'd1);
-  assign strong_window = strong_run >= 6'd39 && !symbol_weak;
+  assign strong_window = strong_run >= 6'd37 && !symbol_weak;
 
-  assign preamble_want = shift_next[8] ? 8'h55 : 8'hAA;
-  assign preamble_ok = shift_next[7:0] == preamble_want;
-  assign advert_aa = shift_next[39:8] == ADV_AA;
+  // Last six preamble bits
+  assign preamble_want = shift_next[6] ? 6'h15 : 6'h2A;
+  assign preamble_ok = shift_next[5:0] == preamble_want;
+  assign advert_aa = shift_next[37:6] == ADV_AA;
+  assign advert_word = symbol_word[49:18] == ADV_AA;
   assign advert_channel = channel_stage[DETECT_STAGE-1] >= 6'd37;
   assign detect = valid_stage[DETECT_STAGE-1] && searching && preamble_ok && strong_window && cfg_capture_en && !channel_busy;
 
-  // Receive one bit
+  // Offset estimate, first half. A search pass whose last three bits alternate moves the
+  // estimate to the midpoint of its step and the previous one, and by half that distance when
+  // it is below 20. Three equal bits across a change of 42 or more, after a change of 16 or
+  // more, mean an estimate far off on a preamble, and the whole midpoint is taken.
+  logic signed [8:0] step_change;
+  logic signed [8:0] step_sum;
+  logic signed [7:0] pair;
+  logic              pair_far;
+  logic              pair_wide;
+  logic              same_bits;
+  logic              alternating;
+  logic              jump;
+  logic signed [7:0] move_next;
+  logic signed [7:0] estimate_move;
+  logic signed [7:0] estimate_step;
+  logic              estimate_moved;
+  logic              vote_up;
+  logic              vote_down;
+
+  assign step_change = $signed({symbol_step[7], symbol_step}) - $signed({symbol_previous[7], symbol_previous});
+  assign step_sum = $signed({symbol_step[7], symbol_step}) + $signed({symbol_previous[7], symbol_previous});
+  assign pair = step_sum[8:1];
+  assign pair_far = pair > 8'sd16 || pair < -8'sd16;
+  assign pair_wide = pair >= 8'sd20 || pair <= -8'sd20;
+  assign same_bits = symbol_bit == symbol_word[47] && symbol_word[47] == symbol_word[46];
+  assign alternating = symbol_bit != symbol_word[47] && symbol_word[47] != symbol_word[46];
+  assign jump = same_bits && (step_change >= 9'sd42 || step_change <= -9'sd42) && symbol_word[63] && pair_far;
+
+  always_comb begin
+    if (jump) begin
+      move_next = pair;
+    end else if (alternating) begin
+      move_next = pair_wide ? pair : pair >>> 1;
+    end else begin
+      move_next = '0;
+    end
+  end
+
+  // Receive votes. A run step beyond 72 or an isolated step inside 20 tells the side that the
+  // estimate lags on.
+  always_ff @(posedge clk) begin
+    estimate_move <= move_next;
+    estimate_step <= $signed(symbol_step) - (symbol_bit ? 8'sd48 : -8'sd48);
+    estimate_moved <= step_change >= 9'sd16 || step_change <= -9'sd16;
+    vote_up <= symbol_bit ? $signed(symbol_step) >= 8'sd72 : $signed(symbol_step) >= -8'sd20;
+    vote_down <= symbol_bit ? $signed(symbol_step) < 8'sd20 : $signed(symbol_step) < -8'sd72;
+  end
+
+  // Receive one bit. The byte is shifted in behind a marker bit, so it is complete when the
+  // marker has reached bit 0.
   logic [23:0] crc;
   logic [6:0]  white;
   logic [7:0]  byte_bits;
-  logic [2:0]  count;
   logic        data_bit;
   logic        feedback;
   logic [23:0] crc_next;
@@ -315,7 +391,6 @@ module demod #(
   assign crc = symbol_word[33:10];
   assign white = symbol_word[40:34];
   assign byte_bits = symbol_word[48:41];
-  assign count = symbol_word[51:49];
 
   assign data_bit = symbol_bit ^ white[0];
   assign feedback = data_bit ^ crc[23];
@@ -330,13 +405,17 @@ module demod #(
   logic       confirm;
   logic [5:0] pass_channel;
   logic       header_bit;
+  logic [4:0] offset_rounded;
+  logic [3:0] candidate_offset;
 
   assign candidate = valid_stage[DETECT_STAGE-1] && symbol_mode == MODE_CANDIDATE;
-  assign waited = symbol_word[58];
+  assign waited = symbol_word[57];
   assign copy_pass = candidate && symbol_copy;
   assign confirm = candidate && !symbol_copy && waited;
   assign pass_channel = channel_stage[DETECT_STAGE-1];
   assign header_bit = symbol_bit ^ (waited ? pass_channel[1] : pass_channel[0]);
+  assign offset_rounded = symbol_word[58:54] + 5'd1;
+  assign candidate_offset = offset_rounded[4:1];
 
   // Detection register
   logic [WORD_BITS-1:0] detect_word;
@@ -345,6 +424,7 @@ module demod #(
   logic                 copied;
   logic                 byte_done;
   logic                 ending_detected;
+  logic                 advert_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -359,48 +439,89 @@ module demod #(
       detected <= detect;
       confirmed <= confirm;
       copied <= copy_pass;
-      byte_done <= valid_stage[DETECT_STAGE-1] && receiving && count == 3'd7;
+      byte_done <= valid_stage[DETECT_STAGE-1] && receiving && byte_bits[0];
       ending_detected <= valid_stage[DETECT_STAGE-1] && ending;
-      lk_req <= (detect && !(advert_aa && advert_channel)) || (confirm && !symbol_word[57] && !symbol_word[61]);
+      lk_req <= (detect && !(advert_aa && advert_channel)) || (confirm && !(advert_word && advert_channel) && !symbol_word[59]);
       lk_commit <= confirm;
     end
   end
 
-  // Next word. Ending words are kept, and candidate words only take their header bits.
-  logic [11:0] search_upper;
-  logic [3:0]  hold_upper;
-
-  assign search_upper = detect ? {4'd0, advert_aa && advert_channel, symbol_level} : {6'd0, strong_next};
-  assign hold_upper = ending ? symbol_word[61:58] : {symbol_word[61], header_bit, waited ? symbol_word[59] : header_bit, 1'b1};
-
+  // Next word. Ending words are kept, and candidate words only take their header bits. A
+  // detection writes the candidate layout at once, with its offset in 8 units.
   always_ff @(posedge clk) begin
     lk_frame <= phase_stage[DETECT_STAGE-1] ? detection_odd : detection_even;
     lk_link <= symbol_word[17:10];
+    advert_pass <= detect ? advert_aa && advert_channel : advert_word && advert_channel;
     if (receiving) begin
-      detect_word <= {symbol_word[61:52], count + 3'd1, data_bit, byte_bits[7:1], white_next, crc_next, symbol_word[9:0]};
+      detect_word <= {symbol_word[63:49], data_bit, byte_bits[7:1], white_next, crc_next, symbol_word[9:0]};
+    end else if (searching && detect) begin
+      detect_word <= {candidate_offset, 3'b000, symbol_level, shift_next, 2'b00, MODE_CANDIDATE, symbol_word[7:0]};
     end else if (searching) begin
-      detect_word <= {search_upper, shift_next, detect ? MODE_CANDIDATE : MODE_SEARCH, symbol_word[7:0]};
+      detect_word <= {symbol_word[63:54], strong_next, shift_next, MODE_SEARCH, symbol_word[7:0]};
+    end else if (ending) begin
+      detect_word <= symbol_word;
     end else begin
-      detect_word <= {hold_upper, symbol_word[57:0]};
+      detect_word <= {symbol_word[63:59], waited ? symbol_word[58] : header_bit, waited ? header_bit : 1'b1, symbol_word[56:0]};
     end
   end
 
   assign lk_aa = detect_word[49:18];
   assign lk_channel = channel_stage[DETECT_STAGE];
 
-  // Byte count
+  // Offset estimate, second half
+  logic signed [7:0] move_rounded;
+  logic signed [5:0] move_units;
+  logic signed [6:0] offset_sum;
+  logic signed [4:0] search_offset;
+  logic signed [8:0] kept_step;
+  logic signed [5:0] kept_code;
+  logic signed [3:0] kept_previous;
+  logic signed [4:0] receive_offset;
+  logic signed [4:0] receive_next;
+  logic              vote_next;
+
+  assign move_rounded = estimate_move + 8'sd2;
+  assign move_units = move_rounded[7:2];
+  assign offset_sum = $signed({{2{detect_word[58]}}, detect_word[58:54]}) + $signed({move_units[5], move_units});
+  assign search_offset = offset_sum > 7'sd11 ? OFFSET_HIGH : offset_sum < -7'sd11 ? OFFSET_LOW : offset_sum[4:0];
+  assign kept_step = estimate_step - $signed({move_units, 2'b00});
+  assign kept_code = kept_step[8:3];
+  assign kept_previous = kept_code > 6'sd7 ? 4'sd7 : kept_code < -6'sd8 ? -4'sd8 : kept_code[3:0];
+
+  assign receive_offset = detect_word[62:58];
+  assign vote_next = vote_up ? 1'b1 : vote_down ? 1'b0 : detect_word[63];
+
+  always_comb begin
+    receive_next = receive_offset;
+    if (vote_up && detect_word[63] && receive_offset != OFFSET_HIGH) begin
+      receive_next = receive_offset + 5'sd1;
+    end else if (vote_down && !detect_word[63] && receive_offset != OFFSET_LOW) begin
+      receive_next = receive_offset - 5'sd1;
+    end
+  end
+
+  logic [WORD_BITS-1:0] estimated_word;
+
+  always_comb begin
+    estimated_word = detect_word;
+    if (detect_word[9:8] == MODE_SEARCH) begin
+      estimated_word[63:54] = {estimate_moved, kept_previous, search_offset};
+    end else if (detect_word[9:8] == MODE_RECEIVE) begin
+      estimated_word[63:58] = {vote_next, receive_next};
+    end
+  end
+
+  // Byte count. Before the length byte the count runs from LEFT_FIRST down to LEFT_LENGTH.
   logic [7:0] completed_byte;
   logic [8:0] bytes_left;
-  logic       length_known;
   logic       length_byte;
   logic       last_byte;
   logic [8:0] left_next;
 
   assign completed_byte = detect_word[48:41];
-  assign bytes_left = detect_word[60:52];
-  assign length_known = detect_word[61];
-  assign length_byte = !length_known && bytes_left == 9'd1;
-  assign last_byte = length_known && bytes_left == 9'd1;
+  assign bytes_left = detect_word[57:49];
+  assign length_byte = bytes_left == LEFT_LENGTH;
+  assign last_byte = bytes_left == 9'd1;
   assign left_next = length_byte ? {1'b0, completed_byte} + 9'd3 : bytes_left - 9'd1;
 
   logic [WORD_BITS-1:0] word_stage    [DETECT_STAGE+1:LAST];
@@ -410,9 +531,10 @@ module demod #(
   logic                 byte_stage    [DETECT_STAGE+1:MERGE_STAGE-1];
   logic                 ending_stage  [DETECT_STAGE+1:MERGE_STAGE-1];
   logic                 crc_ok_stage  [DETECT_STAGE+1:MERGE_STAGE-1];
+  logic                 advert_stage  [DETECT_STAGE+1:MERGE_STAGE-1];
 
   // Merge the lookup result. The response crosses the strip from the matcher, so it is
-  // registered here before it steers the 62-bit merge.
+  // registered here before it steers the 64-bit merge.
   localparam int RESPONSE_STAGE = MERGE_STAGE - 1;
 
   logic        response_valid;
@@ -467,7 +589,7 @@ module demod #(
   logic [WORD_BITS-1:0] idle_word;
   logic [WORD_BITS-1:0] merged_word;
 
-  assign advert_response = word_stage[RESPONSE_STAGE][57];
+  assign advert_response = advert_stage[RESPONSE_STAGE];
   assign link_found = response_valid && response_hit && !response_dropped && !response_parity_err;
   assign response_lost = !response_valid || response_dropped;
 
@@ -475,22 +597,26 @@ module demod #(
   // or a dropped lookup is counted only once the copy check has passed.
   assign held = detect_stage[RESPONSE_STAGE] && (advert_response || response_lost || response_hit || response_parity_err);
   assign plain_miss = detect_stage[RESPONSE_STAGE] && !held;
-  assign candidate_word = {!advert_response && response_lost, word_stage[RESPONSE_STAGE][60:18],
-                           advert_response ? 8'd0 : response_link, word_stage[RESPONSE_STAGE][9:0]};
+  assign candidate_word = {word_stage[RESPONSE_STAGE][63:60], !advert_response && response_lost,
+                           word_stage[RESPONSE_STAGE][58:18], advert_response ? 8'd0 : response_link,
+                           word_stage[RESPONSE_STAGE][9:0]};
 
   // A miss goes back to search with the bits it has, so the window one bit later can still
-  // detect on the next pass. Any strong run of 39 or more detects alike, so 40 stands in for
-  // the run that the candidate word overwrote.
-  assign search_word = {6'd0, 6'd40, word_stage[RESPONSE_STAGE][49:10], MODE_SEARCH, word_stage[RESPONSE_STAGE][7:0]};
+  // detect on the next pass. Any strong run of 37 or more detects alike, so 40 stands in for
+  // the run that the candidate word overwrote. The offset comes back from the candidate's,
+  // with the previous step cleared.
+  assign search_word = {5'd0, word_stage[RESPONSE_STAGE][63:60], 1'b0, 6'd40, word_stage[RESPONSE_STAGE][49:12],
+                        MODE_SEARCH, word_stage[RESPONSE_STAGE][7:0]};
 
   // Second wait pass, answered by the commit
   assign start = confirm_stage[RESPONSE_STAGE] && (advert_response || link_found);
   assign abandon = (confirm_stage[RESPONSE_STAGE] && !start) || copy_stage[RESPONSE_STAGE] || plain_miss;
   assign crc_init = advert_response ? ADV_CRC_INIT : response_crc_init;
-  assign header_bits = word_stage[RESPONSE_STAGE][60:59];
+  assign header_bits = {word_stage[RESPONSE_STAGE][57], word_stage[RESPONSE_STAGE][58]};
   assign crc_two = crc_step(crc_step(crc_init, header_bits[0]), header_bits[1]);
   assign white_two = white_step(white_step({1'b1, channel_stage[RESPONSE_STAGE]}));
-  assign receive_word = {1'b0, 9'd2, 3'd2, header_bits, 6'd0, white_two, crc_two, MODE_RECEIVE, word_stage[RESPONSE_STAGE][7:0]};
+  assign receive_word = {1'b0, word_stage[RESPONSE_STAGE][63:60], 1'b0, LEFT_FIRST, header_bits, 6'b100000, white_two,
+                         crc_two, MODE_RECEIVE, word_stage[RESPONSE_STAGE][7:0]};
   assign idle_word = {{(WORD_BITS-10){1'b0}}, MODE_SEARCH, word_stage[RESPONSE_STAGE][7:0]};
 
   // Loud-detection table. A detection enters it at its merge, and only when it is held as a
@@ -568,17 +694,24 @@ module demod #(
 
   always_ff @(posedge clk) begin
     if (byte_done) begin
-      word_stage[DETECT_STAGE+1] <= {length_known | length_byte, left_next, detect_word[51:10], last_byte ? MODE_ENDING : MODE_RECEIVE, detect_word[7:0]};
+      word_stage[DETECT_STAGE+1] <= {estimated_word[63:58], left_next, estimated_word[48:10],
+                                     last_byte ? MODE_ENDING : MODE_RECEIVE, estimated_word[7:0]};
     end else begin
-      word_stage[DETECT_STAGE+1] <= detect_word;
+      word_stage[DETECT_STAGE+1] <= estimated_word;
     end
     crc_ok_stage[DETECT_STAGE+1] <= detect_word[33:10] == 24'd0;
     for (int stage = DETECT_STAGE + 2; stage < MERGE_STAGE; stage++) begin
       crc_ok_stage[stage] <= crc_ok_stage[stage-1];
     end
+    advert_stage[DETECT_STAGE+1] <= advert_pass;
+    for (int stage = DETECT_STAGE + 2; stage < MERGE_STAGE; stage++) begin
+      advert_stage[stage] <= advert_stage[stage-1];
+    end
     for (int stage = DETECT_STAGE + 2; stage <= LAST; stage++) begin
       if (stage == MERGE_STAGE) begin
         word_stage[stage] <= merged_word;
+      end else if (stage == MERGE_STAGE + 1 && pk_byte_valid) begin
+        word_stage[stage] <= {word_stage[stage-1][63:49], 8'h80, word_stage[stage-1][40:0]};
       end else begin
         word_stage[stage] <= word_stage[stage-1];
       end
@@ -655,7 +788,18 @@ module demod #(
     end
   end
 
-  // Write-back, the clear takes the port while it runs
+  // Write-back, the clear takes the port while it runs. The stored angle carries the offset
+  // estimate of the word as written.
+  logic [7:0] stored_offset;
+
+  always_comb begin
+    case (word_stage[LAST][9:8])
+      MODE_SEARCH: stored_offset = {word_stage[LAST][58], word_stage[LAST][58:54], 2'b00};
+      MODE_CANDIDATE: stored_offset = {word_stage[LAST][63], word_stage[LAST][63:60], 3'b000};
+      default: stored_offset = {word_stage[LAST][62], word_stage[LAST][62:58], 2'b00};
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en_q <= 1'b0;
@@ -670,7 +814,7 @@ module demod #(
       wr_data_q <= '0;
     end else begin
       wr_addr_q <= {1'b0, phase_stage[LAST], channel_stage[LAST]};
-      wr_data_q <= {2'b00, word_stage[LAST]};
+      wr_data_q <= {word_stage[LAST][63:8], word_stage[LAST][7:0] + stored_offset};
     end
   end
 

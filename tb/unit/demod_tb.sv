@@ -188,7 +188,7 @@ module demod_tb;
 
   // Every detection must see the link result in its own write-back, at most MERGE_LIMIT cycles
   // after the detection register. A hit, a parity error or a dropped lookup leaves the word a
-  // candidate holding the link index (bits 17:10) and the drop (bit 61), and a plain miss leaves
+  // candidate holding the link index (bits 17:10) and the drop (bit 59), and a plain miss leaves
   // it searching. A commit must be merged in the same way, in receive mode after a hit, with the
   // two header bits of the wait (bits 47 and 48 of the word) already shifted through the link's
   // CRC init.
@@ -273,7 +273,7 @@ module demod_tb;
       end
       case (pending_expect[0])
         ExpectCandidate: begin
-          if (write_data[9:8] != 2'b11 || write_data[61] != pending_dropped[0] ||
+          if (write_data[9:8] != 2'b11 || write_data[59] != pending_dropped[0] ||
               (!pending_dropped[0] && write_data[17:10] != pending_link[0])) begin
             fail($sformatf("detection on word %0d not held as a candidate of link %0d", write_address, pending_link[0]));
           end
