@@ -63,9 +63,9 @@ COPY_MARGIN_DB = 30.0
 COPY_WINDOW = (-4, 4)
 
 
-# The demodulator's window: 38 strong steps and the last six preamble bits
-STRONG_STEPS = 38
-PREAMBLE_BITS = 6
+# The demodulator's window: 34 strong steps and the last five preamble bits
+STRONG_STEPS = 34
+PREAMBLE_BITS = 5
 
 
 def search(angle, known):
@@ -85,10 +85,10 @@ def search(angle, known):
             decisions[frame] = bit
             strong = run >= STRONG_STEPS - 1 and not weak
             run = 0 if weak else min(run + 1, 63)
-            window = (window >> 1) | (bit << (STRONG_STEPS - 1))
+            window = (window >> 1) | (bit << (31 + PREAMBLE_BITS))
             first = (window >> PREAMBLE_BITS) & 1
-            pattern = 0x15 if first else 0x2A
-            if strong and (window & 0x3F) == pattern:
+            pattern = sum((first ^ ((PREAMBLE_BITS - index) & 1)) << index for index in range(PREAMBLE_BITS))
+            if strong and (window & ((1 << PREAMBLE_BITS) - 1)) == pattern:
                 address = window >> PREAMBLE_BITS
                 if address in known:
                     hits.append((frame, address, offset.candidate_offset(word.offset)))

@@ -300,7 +300,7 @@ module demod #(
   logic [5:0]  strong_run;
   logic [5:0]  strong_next;
   logic        strong_window;
-  logic [5:0]  preamble_want;
+  logic [4:0]  preamble_want;
   logic        preamble_ok;
   logic        advert_aa;
   logic        advert_word;
@@ -316,15 +316,15 @@ module demod #(
 
   // A sample phase that sits near the symbol centres can still match by luck, with phase
   // steps close to zero at every bit change. We only let a phase detect when none of the last
-  // 38 steps lies between -12 and +11 (of 256), so that the better phase owns it. The first two
+  // 34 steps lies between -12 and +11 (of 256), so that the better phase owns it. The first three
   // preamble steps are left out because the offset estimate is still settling on them.
   assign strong_run = symbol_word[53:48];
   assign strong_next = symbol_weak ? 6'd0 : (strong_run == 6'd63 ? 6'd63 : strong_run + 6'd1);
-  assign strong_window = strong_run >= 6'd37 && !symbol_weak;
+  assign strong_window = strong_run >= 6'd33 && !symbol_weak;
 
-  // Last six preamble bits
-  assign preamble_want = shift_next[6] ? 6'h15 : 6'h2A;
-  assign preamble_ok = shift_next[5:0] == preamble_want;
+  // Last five preamble bits
+  assign preamble_want = shift_next[6] ? 5'h0A : 5'h15;
+  assign preamble_ok = shift_next[5:1] == preamble_want;
   assign advert_aa = shift_next[37:6] == ADV_AA;
   assign advert_word = symbol_word[49:18] == ADV_AA;
   assign advert_channel = channel_stage[DETECT_STAGE-1] >= 6'd37;
@@ -602,7 +602,7 @@ module demod #(
                            word_stage[RESPONSE_STAGE][9:0]};
 
   // A miss goes back to search with the bits it has, so the window one bit later can still
-  // detect on the next pass. Any strong run of 37 or more detects alike, so 40 stands in for
+  // detect on the next pass. Any strong run of 33 or more detects alike, so 40 stands in for
   // the run that the candidate word overwrote. The offset comes back from the candidate's,
   // with the previous step cleared.
   assign search_word = {5'd0, word_stage[RESPONSE_STAGE][63:60], 1'b0, 6'd40, word_stage[RESPONSE_STAGE][49:12],
