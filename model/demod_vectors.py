@@ -275,10 +275,33 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
+def sensitivity_packets(snr_db, count, rng):
+    """Link packets with 37-byte PDUs at one SNR, at random timing offsets, for the sensitivity
+    figures of the specification. They are not part of the committed vectors."""
+    packets = []
+    for number in range(count):
+        channel = number % 36
+        first_frame = 20 + 800 * (number // 36)
+        aa = LINKS[number % 2][0]
+        packets.append((channel, round(rng.random(), 2), aa, 37, first_frame, 12000, "", snr_db, 0.0, 0.0, None))
+    return packets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases", "demod"))
+    parser.add_argument("--sensitivity", type=float, nargs=2, metavar=("SNR_DB", "COUNT"),
+                        help="write only COUNT link packets at SNR_DB instead of the bench vectors")
     args = parser.parse_args()
+    if args.sensitivity:
+        global PACKETS, NOISY_PACKETS, STRONG_PACKETS, EARLY_PACKETS, PARITY_PACKETS, EARLY_STRONG_PACKETS
+        global OFFSET_PACKETS, DRIFT_PACKETS, COPIES, PARITY_COPIES, EARLY_COPIES
+        PACKETS, STRONG_PACKETS, EARLY_PACKETS, PARITY_PACKETS, EARLY_STRONG_PACKETS = [], [], [], [], []
+        COPIES, PARITY_COPIES, EARLY_COPIES, DRIFT_PACKETS = [], [], [], []
+        NOISY_PACKETS = []
+        global CAPTURE_OFF
+        CAPTURE_OFF = (0, 0)
+        OFFSET_PACKETS = sensitivity_packets(args.sensitivity[0], int(args.sensitivity[1]), random.Random(31))
 
     rng = random.Random(20)
     entries = {}
@@ -354,7 +377,7 @@ def main():
     parity_commits = sum(1 for packet in PACKETS + NOISY_PACKETS + STRONG_PACKETS + EARLY_PACKETS + PARITY_PACKETS
                          + EARLY_STRONG_PACKETS if packet[2] in parity_addresses)
     # The testbench checks the loud-detection table when this packet starts
-    table_channel, _, table_aa = EARLY_STRONG_PACKETS[0][:3]
+    table_channel, _, table_aa = EARLY_STRONG_PACKETS[0][:3] if EARLY_STRONG_PACKETS else (63, 0, 0)
     info = [len(sample_words), frames, packet_count, len(LINKS), FRAME_TOLERANCE, FRAME_BASE,
             CAPTURE_OFF[0], CAPTURE_OFF[1], parity_commits, table_channel, table_aa]
 

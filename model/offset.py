@@ -14,6 +14,7 @@ JUMP = 42                    # step change of a bit transition
 MOVE = 16                    # step change that arms a jump
 JUMP_ERROR = 16              # pair error above which a jump is taken
 HALVE_BELOW = 20
+STILL_BELOW = 8
 BIAS = 48
 RUN_HIGH = 72                # receive votes
 ISOLATED_LOW = 20
@@ -46,7 +47,7 @@ def search_update(step, bits, offset, previous, moved):
     alternate = bits[0] != bits[1] and bits[1] != bits[2]
     if same and abs(change) >= JUMP and moved and abs(pair) > JUMP_ERROR:
         move = pair
-    elif alternate:
+    elif alternate and abs(pair) >= STILL_BELOW:
         move = pair if abs(pair) >= HALVE_BELOW else pair >> 1
     else:
         move = 0

@@ -331,14 +331,16 @@ module demod #(
   assign detect = valid_stage[DETECT_STAGE-1] && searching && preamble_ok && strong_window && cfg_capture_en && !channel_busy;
 
   // Offset estimate, first half. A search pass whose last three bits alternate moves the
-  // estimate to the midpoint of its step and the previous one, and by half that distance when
-  // it is below 20. Three equal bits across a change of 42 or more, after a change of 16 or
-  // more, mean an estimate far off on a preamble, and the whole midpoint is taken.
+  // estimate to the midpoint of its step and the previous one, by half that distance when it
+  // is below 20 and not at all below 8. Three equal bits across a change of 42 or more, after a
+  // change of 16 or more, mean an estimate far off on a preamble, and the whole midpoint is
+  // taken.
   logic signed [8:0] step_change;
   logic signed [8:0] step_sum;
   logic signed [7:0] pair;
   logic              pair_far;
   logic              pair_wide;
+  logic              pair_near;
   logic              same_bits;
   logic              alternating;
   logic              jump;
@@ -354,6 +356,7 @@ module demod #(
   assign pair = step_sum[8:1];
   assign pair_far = pair > 8'sd16 || pair < -8'sd16;
   assign pair_wide = pair >= 8'sd20 || pair <= -8'sd20;
+  assign pair_near = pair < 8'sd8 && pair > -8'sd8;
   assign same_bits = symbol_bit == symbol_word[47] && symbol_word[47] == symbol_word[46];
   assign alternating = symbol_bit != symbol_word[47] && symbol_word[47] != symbol_word[46];
   assign jump = same_bits && (step_change >= 9'sd42 || step_change <= -9'sd42) && symbol_word[63] && pair_far;
@@ -361,7 +364,7 @@ module demod #(
   always_comb begin
     if (jump) begin
       move_next = pair;
-    end else if (alternating) begin
+    end else if (alternating && !pair_near) begin
       move_next = pair_wide ? pair : pair >>> 1;
     end else begin
       move_next = '0;
