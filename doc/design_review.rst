@@ -278,15 +278,17 @@ same tests found next to them.
 
 The second case (SR3), that the first sample phase to detect owns the packet
 even when it is the worse one, did not hold. The detector already demands a
-strong step at every bit of its 40-bit window, which keeps a phase 0.4
-symbol off from detecting: on alternating bits its steps are about 11 of
-256 against 35 for the phase 0.1 symbol off. Packets at offsets of 0.4/0.1
-and 0.3/0.2 symbol with 20 dB SNR, and a 251-byte packet with a 50 ppm clock
-error, were all received in tb/unit/demod_tb.sv, with the late phase owning
-the first. The probe found a different weakness of the same rule instead. It
-loses 20 of 200 packets at 17 dB SNR and 72 of 100 at 11 dB, and none at
-20 dB. The specification states this, and the requirements give no
-sensitivity target to hold it to.
+strong step at every bit of its window, which keeps a phase 0.4 symbol off
+from detecting: on alternating bits its steps are about 11 of 256 against 35
+for the phase 0.1 symbol off. Packets at offsets of 0.4/0.1 and 0.3/0.2
+symbol with 20 dB SNR, and a 251-byte packet with a 50 ppm clock error, are
+all received in tb/unit/demod_tb.sv, with the late phase owning the first.
+The probe found a different weakness of the same rule instead. With the
+carrier-offset estimate and the 34-step window, 200 link packets with 37-byte
+PDUs at random timing offsets through tb/unit/demod_tb.sv lose 7 at 20 dB
+SNR, 22 at 17 dB and 156 at 11 dB (139 not detected, 17 with a bad CRC). The
+specification states this, and the requirements give no sensitivity target
+to hold it to.
 
 Review of the floorplan and lookup change
 -----------------------------------------

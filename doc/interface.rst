@@ -138,6 +138,11 @@ and in every record a channel is named by its Bluetooth LE channel index
 (Bluetooth Core Specification, Vol 6, Part B, section 1.4.1), not by its RF
 number.
 
+A packet is captured when its carrier lies up to 150 kHz either side of its
+channel centre, with drift included, and drifts by up to 50 kHz within the
+packet at up to 400 Hz/us, which is the range that the Bluetooth Core
+Specification, Vol 6, Part A, section 3.1 allows a transmitter.
+
 A sample is taken when it is on smp_i and smp_q at a rising edge of smp_clk
 while the sample FIFO is running. The FIFO holds 16 samples. A sample that
 arrives when it is full is lost and counted in SMP_LOST. In normal operation

@@ -335,24 +335,74 @@ samples at 2 Msps.
 
 An 8-stage CORDIC (u_phase) gives the phase angle of each channel sample in
 units of 1/256 turn, so the bit decision does not depend on amplitude. The
-bit is 1 when the angle step from the previous sample of the same phase,
-modulo 256, is 0 or positive. It assumes that ch_re + j ch_im turns
-counterclockwise for a positive frequency offset. A step between -16 and +15
-is weak, and a phase may detect only when its last 40 steps, this one
-included, are all strong. Without this rule a phase that samples near the
-symbol edges matches the access address by luck, often one frame before the
-good phase, and then decodes with errors. With the rule, the phase that
-detects first owns the packet. Where both phases pass it, they lie between
-about 0.2 and 0.3 symbol from the symbol edges, so the owner may be the
-slightly worse one. A phase 0.4 symbol from the edges does not pass, because
-its steps on alternating bits are about 11 of 256, against 35 for the other
-phase 0.1 symbol from the edges. Note that the rule also costs sensitivity,
-because at a low SNR a single weak step among the 40 keeps both phases from
-detecting the packet at all.
+step is the angle change from the previous sample of the same phase, modulo
+256, less the word's estimate of the carrier offset, and the bit is 1 when
+this corrected step is 0 or positive. It assumes that ch_re + j ch_im turns
+counterclockwise for a positive frequency offset. A carrier offset f adds
+256 f / 1 MHz to every step, 38.4 at the 150 kHz that the Bluetooth Core
+Specification, Vol 6, Part A, section 3.1 allows a transmitter, against
+steps of about 26 to 37 on alternating bits. The word stores its angle with
+the estimate already added, so the pass gets the corrected step from the
+same single subtraction as an uncorrected one.
+
+A corrected step between -12 and +11 is weak, and a phase may detect only
+when its last 34 steps, this one included, are all strong. The window covers
+the access address and the last two preamble bits, and the first preamble
+steps are left out because the estimate is still settling on them. Without
+this rule a phase that samples near the symbol edges matches the access
+address by luck, often one frame before the good phase, and then decodes with
+errors. With the rule, the phase that detects first owns the packet. A phase
+0.4 symbol from the edges does not pass, because its steps on alternating
+bits are about 11 of 256, against 35 for the other phase 0.1 symbol from the
+edges. Note that the rule also costs sensitivity, because at a low SNR a
+single weak step in the window keeps a phase from detecting. The design
+review gives the measured losses.
+
+The estimate is a signed code e of 4 units (range -44 to +44, that is 172
+kHz). In search mode the word also keeps the previous corrected step, as a
+4-bit code q that stands for 8 q + 4 around +48 after a 1 and -48 after a 0,
+and a flag that the step before it changed by 16 or more. A search pass
+moves the estimate as follows, with pair the midpoint of the step and the
+previous one, rounded to the code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Last three bits
+     - Move of the estimate
+   * - Alternating
+     - By pair, by half of it when pair lies within -19 to +19, and not at
+       all when it lies within -7 to +7
+   * - Equal, the step changed by 42 or more, the flag is set and pair lies
+       outside -16 to +16
+     - By pair. This is a preamble under an estimate far off, where every
+       step falls on one side.
+   * - Anything else
+     - None
+
+On alternating bits the midpoint of two steps is the offset itself for a
+phase near the symbol edges, and within 8 of it for a phase a quarter symbol
+off, so the estimate settles within two or three preamble steps from
+wherever the noise before the packet left it, and the access address leaves
+it alone except where its bits alternate. A detection writes the estimate
+into the candidate word as a code of 8 units, rounded. In receive mode the
+estimate follows drift by votes. A step of a 1 beyond +72 or of a 0 above
+-20 votes up, a step of a 1 below +20 or of a 0 below -72 votes down, and two
+votes in a row in the same direction move the estimate by one code. The
+word keeps the direction of the last vote. This follows the 400 Hz/us of the
+specification (0.1 unit per symbol) with a lag of a few units.
+
+For example, a packet 100 kHz off (25.6 units) that starts on a word whose
+estimate the noise left at -12 gives preamble steps of about +73 and +3 on a
+phase 0.1 symbol from the edges. Every bit is decided 1 and some steps are
+weak, so within the first three preamble steps the estimate jumps to the
+midpoint of two of them, about +26, and from then on the steps are about +35
+and -35 again.
 
 A detection needs a word in search mode, capture_en set, the channel's busy
-flag clear, a strong window, and the preamble 0x55 when the access-address
-LSB is 1, else 0xAA. The detecting pass looks the address up at once, except
+flag clear, a strong window, and the last five preamble bits, 0x0A when the
+access-address LSB is 1, else 0x15, oldest bit first in bit 0. The detecting pass looks the address up at once, except
 for the advertising address 0x8E89BED6 on channel 37, 38 or 39, and merges
 the answer into its own write-back (see `The 12-cycle match`_). This lookup
 only reads the link table. It changes no record, age or counter.
@@ -372,11 +422,13 @@ only reads the link table. It changes no record, age or counter.
    * - Advertising address on an advertising channel (no lookup)
      - Candidate with the advertising flag
    * - Plain miss
-     - Search mode, with the 40 bits of the window kept and the strong run
-       set to 40
+     - Search mode, with the 38 bits of the window kept, the strong run set
+       to 40, the estimate taken back from the candidate's and the previous
+       step cleared
 
 A candidate keeps the access address, the level of the detecting sample, the
-link index and the two flags. At the merge the channel's busy flag is set
+link index, the drop flag and its offset estimate. The advertising flag is
+computed again from the address and the channel at each wait pass. At the merge the channel's busy flag is set
 and the detection is offered to the copy check's table. The next two passes of the same phase each take one header bit,
 dewhitened, and check whether the candidate is a copy (see `Copies of a
 strong packet`_). A copy goes back to search mode and clears the busy flag.
@@ -407,7 +459,7 @@ into the same pass.
 The receive word is written with the two header bits of the wait already
 shifted through the whitening and CRC registers and into the byte being
 assembled, so the pass that starts the packet is also the one that receives
-its second header bit.
+its second header bit. It takes the candidate's estimate in 4 units.
 
 A phase can match one symbol early when the step before the preamble is
 strong and continues the alternation, for example in noise or without a
@@ -423,8 +475,10 @@ copies.
 
 In receive mode each pass of the owner phase dewhitens its bit, shifts it
 into the CRC register (feedback 0x00065B) and into the byte being
-assembled (Bluetooth Core Specification, Vol 6, Part B, section 3). After the
-second header byte the count of bytes left is loaded with the length plus 3.
+assembled (Bluetooth Core Specification, Vol 6, Part B, section 3). The byte
+is shifted in behind a marker bit, and it is complete when the marker
+reaches bit 0. After the second header byte the count of bytes left is
+loaded with the length plus 3.
 The CRC register runs on over the three received CRC bits, so the CRC is
 good when it is 0 after the last one. The pass that completes the last CRC
 byte turns the word to the ending mode, and the owner's next pass, one
@@ -466,13 +520,16 @@ CRC bytes last, all dewhitened.
    * - 8
      - Read data registered, angle and level registered
    * - 9
-     - Angle step, bit, weak flag and copy flag registered
+     - Corrected step, bit, weak flag and copy flag registered, previous
+       step of a search word decoded
+   * - 10
+     - Change and midpoint of the two steps, receive votes
    * - 10 (D)
      - Detection register and lookup request, or header bit of a
        candidate and, at the second wait pass, commit request, or
        dewhitening, CRC step and byte shift
    * - 11
-     - Byte count, end of packet, CRC-zero flag
+     - Byte count, end of packet, CRC-zero flag, new estimate
    * - 17
      - The matcher's response register loads, for a lookup or a commit
    * - 18
@@ -480,8 +537,10 @@ CRC bytes last, all dewhitened.
    * - 19
      - Merge, pk_* events and counters registered, a held detection
        written to the copy check's table
+   * - 20
+     - Byte of a completed byte replaced by the marker
    * - 22 (D+12)
-     - Write address and data registered
+     - Write address and data registered, the estimate added to the angle
    * - 23
      - u_cs0 and u_cs1 write the word
 
@@ -967,8 +1026,8 @@ Channel-state words
 
 The word of a channel and sample phase is at address {0, phase, channel},
 so phase 0 words are at 0 to 39 and phase 1 words at 64 to 103. Bits [31:0]
-are in u_cs0 and bits [63:32] in u_cs1. Bits [63:62] are always written 0.
-The meaning of bits [61:10] depends on the mode.
+are in u_cs0 and bits [63:32] in u_cs1. The meaning of bits [63:10] depends
+on the mode. Offset codes are signed, in units of 1/256 turn as noted.
 
 .. list-table::
    :header-rows: 1
@@ -977,7 +1036,8 @@ The meaning of bits [61:10] depends on the mode.
    * - Bits, every mode
      - Field
    * - [7:0]
-     - Angle of the last sample of this phase, in 1/256 turn
+     - Angle of the last sample of this phase plus the offset estimate of
+       the word as written, in 1/256 turn
    * - [9:8]
      - Mode: 00 search, 01 receive, 10 ending, 11 candidate
 
@@ -987,13 +1047,19 @@ The meaning of bits [61:10] depends on the mode.
 
    * - Bits, search
      - Field
-   * - [49:10]
-     - The last 40 decided bits, oldest at bit 10. After a match [17:10]
-       hold the preamble and [49:18] the access address, LSB at bit 18.
-   * - [55:50]
+   * - [47:10]
+     - The last 38 decided bits, oldest at bit 10. After a match [15:10]
+       hold the last six preamble bits and [47:16] the access address, LSB
+       at bit 16.
+   * - [53:48]
      - Strong decisions in a row, saturating at 63
-   * - [61:56]
-     - 0
+   * - [58:54]
+     - Offset estimate e, 4 units
+   * - [62:59]
+     - Previous corrected step q, standing for 8 q + 4 around +48 after a 1
+       and -48 after a 0
+   * - [63]
+     - The previous step changed by 16 or more
 
 .. list-table::
    :header-rows: 1
@@ -1003,22 +1069,20 @@ The meaning of bits [61:10] depends on the mode.
      - Field
    * - [17:10]
      - Link index returned by the lookup, 0 for the advertising address on
-       an advertising channel, of no use when bit 61 is set
+       an advertising channel, of no use when bit 59 is set
    * - [49:18]
      - Access address as detected, LSB at bit 18
    * - [56:50]
      - Level of the detecting sample in quarter octaves
    * - [57]
-     - Advertising address on an advertising channel, started without a
-       lookup or commit
+     - First wait pass done. The second wait pass puts the second header
+       bit here, dewhitened, for the merge.
    * - [58]
-     - First wait pass done
-   * - [59]
      - First header bit, dewhitened
-   * - [60]
-     - Second header bit, dewhitened, held only for the merge
-   * - [61]
+   * - [59]
      - The lookup was dropped or not answered
+   * - [63:60]
+     - Offset estimate, 8 units
 
 .. list-table::
    :header-rows: 1
@@ -1031,14 +1095,16 @@ The meaning of bits [61:10] depends on the mode.
    * - [40:34]
      - Whitening register, output at bit 34, started at {1, channel}
    * - [48:41]
-     - Byte being assembled, LSB first, new bit entering at bit 48. It
-       holds the completed byte for one symbol.
-   * - [51:49]
-     - Bits of the current byte
-   * - [60:52]
-     - Bytes left, starting at 2
-   * - [61]
-     - Length known
+     - Byte being assembled, LSB first, new bit entering at bit 48, behind a
+       marker bit that starts at bit 48 (0x80 for an empty byte). The
+       completed byte travels to the merge and the marker is written back.
+   * - [57:49]
+     - Bytes left. 0x1FF while the first header byte is assembled, 0x1FE
+       while the length byte is, then the length plus 3 counting down
+   * - [62:58]
+     - Offset estimate e, 4 units
+   * - [63]
+     - The last vote was up
 
 In the ending mode only the angle, the mode and the CRC register matter.
 
