@@ -332,7 +332,7 @@ module demod #(
 
   // Offset estimate, first half. A search pass whose last three bits alternate moves the
   // estimate to the midpoint of its step and the previous one, by half that distance when it
-  // is below 20 and not at all below 8. Three equal bits across a change of 42 or more, after a
+  // is below 32 and not at all below 8. Three equal bits across a change of 42 or more, after a
   // change of 16 or more, mean an estimate far off on a preamble, and the whole midpoint is
   // taken.
   logic signed [8:0] step_change;
@@ -355,7 +355,7 @@ module demod #(
   assign step_sum = $signed({symbol_step[7], symbol_step}) + $signed({symbol_previous[7], symbol_previous});
   assign pair = step_sum[8:1];
   assign pair_far = pair > 8'sd16 || pair < -8'sd16;
-  assign pair_wide = pair >= 8'sd20 || pair <= -8'sd20;
+  assign pair_wide = pair >= 8'sd32 || pair <= -8'sd32;
   assign pair_near = pair < 8'sd8 && pair > -8'sd8;
   assign same_bits = symbol_bit == symbol_word[47] && symbol_word[47] == symbol_word[46];
   assign alternating = symbol_bit != symbol_word[47] && symbol_word[47] != symbol_word[46];
