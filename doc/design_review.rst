@@ -285,8 +285,8 @@ symbol with 20 dB SNR, and a 251-byte packet with a 50 ppm clock error, are
 all received in tb/unit/demod_tb.sv, with the late phase owning the first.
 The probe found a different weakness of the same rule instead. With the
 carrier-offset estimate and the 34-step window, 200 link packets with 37-byte
-PDUs at random timing offsets through tb/unit/demod_tb.sv lose 7 at 20 dB
-SNR, 22 at 17 dB and 156 at 11 dB (139 not detected, 17 with a bad CRC). The
+PDUs at random timing offsets through tb/unit/demod_tb.sv lose 3 at 20 dB
+SNR, 19 at 17 dB and 155 at 11 dB (135 not detected, 20 with a bad CRC). The
 specification states this, and the requirements give no sensitivity target
 to hold it to.
 

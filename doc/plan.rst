@@ -372,7 +372,7 @@ previous one, rounded to the code.
    * - Last three bits
      - Move of the estimate
    * - Alternating
-     - By pair, by half of it when pair lies within -19 to +19, and not at
+     - By pair, by half of it when pair lies within -31 to +31, and not at
        all when it lies within -7 to +7
    * - Equal, the step changed by 42 or more, the flag is set and pair lies
        outside -16 to +16
@@ -522,12 +522,11 @@ CRC bytes last, all dewhitened.
    * - 9
      - Corrected step, bit, weak flag and copy flag registered, previous
        step of a search word decoded
-   * - 10
-     - Change and midpoint of the two steps, receive votes
    * - 10 (D)
      - Detection register and lookup request, or header bit of a
        candidate and, at the second wait pass, commit request, or
-       dewhitening, CRC step and byte shift
+       dewhitening, CRC step and byte shift. Change and midpoint of the
+       step and the previous one, and the receive votes, registered.
    * - 11
      - Byte count, end of packet, CRC-zero flag, new estimate
    * - 17
@@ -538,14 +537,15 @@ CRC bytes last, all dewhitened.
      - Merge, pk_* events and counters registered, a held detection
        written to the copy check's table
    * - 20
-     - Byte of a completed byte replaced by the marker
+     - The byte of a word whose byte was completed replaced by the marker
    * - 22 (D+12)
      - Write address and data registered, the estimate added to the angle
    * - 23
      - u_cs0 and u_cs1 write the word
 
-A pass lives 23 cycles. The four stages between the merge and the write
-register only hold the write 12 cycles after the detection register. After a
+A pass lives 23 cycles. Apart from putting the marker back into a completed
+byte, the four stages between the merge and the write register only hold the
+write 12 cycles after the detection register. After a
 core reset the clear writes zero to all 80 words, one per cycle, and drops
 the channel samples that arrive meanwhile. It ends 82 cycles after it starts.
 

@@ -697,11 +697,11 @@ that change do not compare.
      - not run
      - database, DEF, GDS and SPEF equal to candidate-2's; every hand-off view read back (runs/eco-counter-hold.rst)
    * - demod-offset-1
-     - 1c84f4d
+     - 0f9c7c0
      - unit benches, top-level bench, synthesis
      -
      -
      -
      -
      - not run
-     - 63,087 cells, 1,937,314 um2 (+2,213); offset packets at +-40 to +-150 kHz and a 50 kHz drift received; top-level bench 15 of 17 (near_far, resets core) (runs/demod-offset-1.rst)
+     - 63,097 cells, 1,937,125 um2 (+2,023); offset packets at +-40 to +-150 kHz and a 50 kHz drift received; top-level bench 17 of 17 (runs/demod-offset-1.rst)

@@ -13,12 +13,12 @@ Fix
 Every channel-state word now keeps an estimate of the offset and stores its
 angle with the estimate added, so the corrected step still comes from one
 subtraction. Search mode moves the estimate to the midpoint of two steps
-when three bits alternate (by half below 20, not below 8) and jumps there
-when three equal bits cross a large step change, receive mode follows drift
-by votes. The bits come from re-encoding the word (a marker bit instead of
-the bit count, "length known" folded into the bytes-left code, the
-advertising flag recomputed at the wait passes, 38 window bits in search).
-The rule is in model/offset.py, which model/receiver.py uses.
+when three bits alternate (by half below 32, not at all below 8) and jumps
+there when three equal bits cross a large step change. Receive mode follows
+drift by votes. The bits come from re-encoding the word (a marker bit
+instead of the bit count, "length known" folded into the bytes-left code,
+the advertising flag recomputed at the wait passes, 38 window bits in
+search). The rule is in model/offset.py, which model/receiver.py uses.
 
 We prototyped the rule in Python against model/demod_vectors.py's GFSK
 (with a new centre-offset and drift option) and against the front end of
@@ -28,6 +28,12 @@ larger than the others, so the first preamble steps are often weak. With a
 window of 38 steps and six preamble bits the model decoded 132 of 155
 packets of ten top-level cases, with 34 steps and five bits 154, as the old
 rule does. The RTL uses 34 and five.
+
+The first RTL of this run took the whole midpoint from an error of 20 on.
+The top-level bench then lost one packet in near_far and one in buffer_full
+(resets run of the core), both at phases whose access address has runs that
+pull the midpoint of a single pair 16 to 20 units off. Halving every move
+below 32, and holding still below 8, passes all 17 items.
 
 Results
 -------
@@ -55,38 +61,41 @@ and no carrier offset, through tb/unit/demod_tb.sv (model/demod_vectors.py
      - Lost, new RTL
    * - 20 dB
      - 0
-     - 7
+     - 3
    * - 17 dB
      - 16
-     - 22
+     - 19
    * - 11 dB
      - 152 (135 not detected, 17 bad CRC)
-     - 156 (139 not detected, 17 bad CRC)
+     - 155 (135 not detected, 20 bad CRC)
 
 Window matches on noise (any address, each a lookup that misses), model
 over 10^6 passes of uniform angles: 1.5e-5 per pass before, 1.1e-3 after.
-On the unit bench vectors the lookups rise from 81 to 1108.
+On the unit bench vectors the lookups rise from 81 to 1297.
 
 Top-level bench, ``signoff run signoff/ble_capture.toml --only
-lock,design,bench``: before 17 of 17 items, 28 s, with the note that the
-runs took 44 s in all; after 15 of 17 items, 25 s, with no such note::
+lock,design,bench``::
 
-   fail run/test=offsets: BENCH FAIL records: tests/cases/near_far: record
-     not received: channel 30, access address cf72f47c, length 60
-   fail run/test=resets,domain=core: BENCH FAIL resets: PKT_DROP reads 7
-     before the first packet end of buffer_full, expected 8
+   before: PASS  bench  17 of 17 items passed, 28 s
+           note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+   after:  PASS  bench  17 of 17 items passed, 42 s (at -j 2, no note)
 
-Synthesis (make synth, yosys): 63,240 cells and 1,935,101.5 um2 before,
-63,087 cells and 1,937,314.1 um2 after (+2,213 um2).
+make test passes (model tests, unit benches, four-state check, skewed
+synchronizers).
+
+Synthesis (make synth, yosys)::
+
+   before (92d648d): 63240 cells, Chip area for module '\ble_capture': 1935101.529400
+   after (0f9c7c0):  63097 cells, Chip area for module '\ble_capture': 1937124.850000
+
+The change adds 2,023 um2 of cells.
 
 Open
 ----
 
-The two top-level failures stand. In near_far the packet on channel 30 sits
-beside a strong packet, one sample phase has alternating steps of only
-about 17 and the other swings its estimate by 16 to 36 inside the access
-address, so neither phase holds 34 strong steps. The bench's time budget
-(40 s) was already exceeded before the change (44 s), so no offset packets
-were added to a top-level run. Timing of the new paths was not checked
-beyond keeping each stage to two short adds, and the mutation and coverage
-checks were not run.
+The bench's time budget (40 s) was already exceeded before the change
+(44 s), so no offset packets were added to a top-level run, and the offset
+cases run only in the unit bench. The loss at 20 and 17 dB is a little
+higher than before, since the estimate is noisy on the first preamble steps.
+Timing of the new paths was not checked beyond keeping each stage to two
+short adds, and the mutation and coverage checks were not run.
