@@ -78,7 +78,11 @@ lock,design,bench``::
 
    before: PASS  bench  17 of 17 items passed, 28 s
            note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
-   after:  PASS  bench  17 of 17 items passed, 42 s (at -j 2, no note)
+   after:  PASS  bench  17 of 17 items passed, 52 s (at -j 2)
+           note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
+
+The offsets run took 3.6 s of simulation against 3.1 s before, so the runs
+are a little slower, and both figures lie over the 40 s budget.
 
 make test passes (model tests, unit benches, four-state check, skewed
 synchronizers).
@@ -94,8 +98,9 @@ Open
 ----
 
 The bench's time budget (40 s) was already exceeded before the change
-(44 s), so no offset packets were added to a top-level run, and the offset
-cases run only in the unit bench. The loss at 20 and 17 dB is a little
+(44 s), so no offset packets were added to a top-level run (and model/rf.py
+has no centre-offset option yet), and the offset cases run only in the unit
+bench. The loss at 20 and 17 dB is a little
 higher than before, since the estimate is noisy on the first preamble steps.
 Timing of the new paths was not checked beyond keeping each stage to two
 short adds, and the mutation and coverage checks were not run.
