@@ -705,3 +705,21 @@ that change do not compare.
      -
      -
      - CSA #1 link across the event counter wrap: link matcher bench FAIL with 2,753 errors before, PASS after; +test=missed FAIL before (HOP_MISS +5 for 1), PASS after (runs/csa1-wrap-1.rst)
+   * - demod-offset-1
+     - 0f9c7c0
+     - unit benches, top-level bench, synthesis
+     -
+     -
+     -
+     -
+     - not run
+     - 63,097 cells, 1,937,125 um2 (+2,023); offset packets at +-40 to +-150 kHz and a 50 kHz drift received; top-level bench 17 of 17 (runs/demod-offset-1.rst)
+   * - ring-drop-1
+     - 1c2c28d (tests of 0f562b6)
+     - ring unit bench, skewed-synchronizer runs and top-level bench before and after the fix
+     -
+     -
+     -
+     -
+     -
+     - idle ring reset with RING_DROP odd: count rose by 1 with the drop toggle first before, unchanged in both orders after; mutants 27 of 30 and 17 of 20 (runs/ring-drop-1.rst)
