@@ -2089,7 +2089,7 @@ Repeatable build
 ----------------
 
 Every stage repeats bit for bit from a clean clone at the pinned thread
-count (8 by default), whatever the checkout's path, HOME or locale. Two
+count (14 by default), whatever the checkout's path, HOME or locale. Two
 builds of release 1.0's commit once differed by 45 cells after synthesis,
 and their margins moved with it (runs/rebuild-1.rst). Yosys's splitnets and
 submod made new wires and unit ports in the order of the wires' addresses
@@ -2106,7 +2106,7 @@ default; flow/stream_gds.py now writes none. In a trial on a small layout,
 two writes with the time gave different hashes and two without it equal
 ones. Two clean clones of 65a9827 then built equal files from the netlist
 to the GDS (runs/repeat-3.rst). Their SPEF files differed only in the
-*DATE line that write_spef fills with the time, so the final stage now
+``*DATE`` line that write_spef fills with the time, so the final stage now
 writes that line with a fixed text, after which the SPEF files of two
 builds were equal too.
 
