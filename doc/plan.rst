@@ -1847,45 +1847,12 @@ is on no scan chain, so the chains and the shift simulation stay as they are,
 and the flop is not reached by scan. A spare gate is used the same way, and
 the inputs that it does not need stay on their tie.
 
-Release 1.3 adds CTRL bit 2 (counter_hold) in this way, in spare group 9 at
-x 343 to 391 um, y 404 to 454 um. Group 9 is the nearest group to the
-register file whose four tie nets lie on Metal1 to Metal3 alone, so they
-could be routed again whole without touching Metal4. The patch list
-(eco/counter_hold/patch.txt) gives each pin's new net.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 22 50
-
-   * - Spare cell
-     - Library cell
-     - Stands for
-   * - spare_9_flop_0
-     - sg13g2_dfrbpq_1
-     - register u_regs.counter_hold, on a staging_clk leaf and the register
-       file's reset
-   * - spare_9_mux_0
-     - sg13g2_mux2_1
-     - its load on a CTRL write (command_data[2], else the register)
-   * - spare_9_and_or_0, spare_9_inverter_0
-     - sg13g2_a21oi_1, sg13g2_inv_1
-     - CTRL read-back bit 2, added into read_value[2] for read source 17
-   * - spare_9_inverter_1, spare_9_nor_0, spare_9_strong_buffer_0
-     - sg13g2_inv_1, sg13g2_nor2_1, sg13g2_buf_4
-     - the counter clock gate's enable, held low while counter_hold is 1;
-       the buffer drives the 230 um to the gate
-
-The ECO script (eco/counter_hold/eco.py) works on release 1.2's final
-database and changes no cell. A net that gains a pin keeps its wire and gets
-a branch from the pin to a port in the middle of one of its Metal2 or Metal3
-segments, so its wire on Metal4 and above stays as it was. A net that loses a
-pin loses the via at that pin and the lower-layer wire left dangling. A net
-whose wire lies on Metal1 to Metal3 alone, such as the used group's tie nets,
-is routed again whole. Signal nets on Metal1 to Metal3 alone with metal
-within 2 um of a new pin are left to the router, which may move them. Every
-other net is held as fixed metal while the new nets and branches are routed
-on Metal2 and Metal3, and the fill of Metal1 to
-Metal3 is taken out and put in again on those layers alone.
+The scripts in eco/counter_hold are a worked example of such a change. They
+add CTRL bit 2 to release 1.2's layout with seven spares of group 9, route
+the new wires on Metal2 and Metal3 with every other net held, and redo the
+fill of Metal1 to Metal3 alone (runs/eco-counter-hold.rst). The design now
+has that register in its RTL, so every spare of the current layout is
+unused.
 
 Clock structure
 ---------------
