@@ -723,3 +723,12 @@ that change do not compare.
      -
      -
      - idle ring reset with RING_DROP odd: count rose by 1 with the drop toggle first before, unchanged in both orders after; mutants 27 of 30 and 17 of 20 (runs/ring-drop-1.rst)
+   * - mutants-11
+     - c26f506
+     - record builder unit bench on survivor 111 and beside the design
+     -
+     -
+     -
+     -
+     -
+     - survivor 111 writes only the link word of the new free tail at a drop; 248 such drops, no port difference, no test added (runs/mutants-11.rst)
