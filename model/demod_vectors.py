@@ -151,6 +151,27 @@ DRIFT_PACKETS = [
      100e3, (200.0, 400.0, 50e3)),
 ]
 
+# Link packets at the edges of the allowed offset, 100 at +150 kHz and 100 at -150 kHz, in five
+# rounds over the 40 channels. Each is preceded by noise, which leaves the estimate of a word
+# anywhere in its range, often at a limit and on the wrong side.
+EDGE_FIRST_FRAME = DRIFT_PACKETS[0][4] + 4300
+EDGE_SPACING = 480
+
+
+def edge_packets():
+    rng = random.Random(47)
+    packets = []
+    for number in range(200):
+        channel = number % 40
+        first_frame = EDGE_FIRST_FRAME + EDGE_SPACING * (number // 40) + rng.randrange(60)
+        centre_hz = 150e3 if number % 2 == 0 else -150e3
+        packets.append((channel, round(rng.random(), 2), LINKS[(number // 2) % 2][0], 10, first_frame, 12000, "", 40.0,
+                        0.0, centre_hz, None))
+    return packets
+
+
+EDGE_PACKETS = edge_packets()
+
 # cfg_capture_en is held low over these frame indices (packet on channel 25)
 CAPTURE_OFF = (850, 900)
 
@@ -295,9 +316,9 @@ def main():
     args = parser.parse_args()
     if args.sensitivity:
         global PACKETS, NOISY_PACKETS, STRONG_PACKETS, EARLY_PACKETS, PARITY_PACKETS, EARLY_STRONG_PACKETS
-        global OFFSET_PACKETS, DRIFT_PACKETS, COPIES, PARITY_COPIES, EARLY_COPIES
+        global OFFSET_PACKETS, DRIFT_PACKETS, EDGE_PACKETS, COPIES, PARITY_COPIES, EARLY_COPIES
         PACKETS, STRONG_PACKETS, EARLY_PACKETS, PARITY_PACKETS, EARLY_STRONG_PACKETS = [], [], [], [], []
-        COPIES, PARITY_COPIES, EARLY_COPIES, DRIFT_PACKETS = [], [], [], []
+        COPIES, PARITY_COPIES, EARLY_COPIES, DRIFT_PACKETS, EDGE_PACKETS = [], [], [], [], []
         NOISY_PACKETS = []
         global CAPTURE_OFF
         CAPTURE_OFF = (0, 0)
@@ -313,7 +334,7 @@ def main():
                + PARITY_PACKETS + EARLY_STRONG_PACKETS]
     waves = []
     for channel, offset, aa, length, first_frame, amplitude, flags, snr_db, drift_ppm, centre_hz, ramp in \
-            centred + OFFSET_PACKETS + DRIFT_PACKETS:
+            centred + OFFSET_PACKETS + DRIFT_PACKETS + EDGE_PACKETS:
         bits, received, link = build_packet(rng, channel, aa, length, flags)
         lead = [0] * LEAD_SYMBOLS
         if "early" in flags:
@@ -371,7 +392,8 @@ def main():
         link_words.extend([aa, (link << 24) | crc_init, hop_ok | (dropped << 1) | (parity_err << 2)])
 
     packet_count = sum(1 for packet in PACKETS + NOISY_PACKETS + STRONG_PACKETS + EARLY_PACKETS
-                       + EARLY_STRONG_PACKETS + OFFSET_PACKETS + DRIFT_PACKETS if "miss" not in packet[6])
+                       + EARLY_STRONG_PACKETS + OFFSET_PACKETS + DRIFT_PACKETS + EDGE_PACKETS
+                       if "miss" not in packet[6])
     # Every packet of a link with a parity error is committed once, and no copy is
     parity_addresses = {link[0] for link in LINKS if link[5]}
     parity_commits = sum(1 for packet in PACKETS + NOISY_PACKETS + STRONG_PACKETS + EARLY_PACKETS + PARITY_PACKETS

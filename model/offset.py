@@ -6,8 +6,8 @@ import numpy as np
 # offset as a code of 8 units. The previous-step code q stands for 8 q + 4 added to +48 after a
 # 1 and to -48 after a 0, so that a step near a full deviation fits in 4 bits.
 WEAK = 12                    # steps from -12 to +11 are weak
-OFFSET_MIN = -11
-OFFSET_MAX = 11
+OFFSET_MIN = -10             # first step 46 + 38.4 + 40 stays below 128
+OFFSET_MAX = 10
 PREVIOUS_MIN = -8
 PREVIOUS_MAX = 7
 JUMP = 42                    # step change of a bit transition

@@ -87,9 +87,11 @@ module demod #(
   //               [57:49] bytes left, [62:58] offset, [63] last vote up
   localparam int WORD_BITS = 64;
 
-  // Offsets are signed codes of 4 units of 1/256 turn, 8 units in a candidate
-  localparam logic signed [4:0] OFFSET_LOW = -5'sd11;
-  localparam logic signed [4:0] OFFSET_HIGH = 5'sd11;
+  // Offsets are signed codes of 4 units of 1/256 turn, 8 units in a candidate. A limit of 40
+  // units still covers the 38.4 of 150 kHz, and keeps the corrected first preamble step (46
+  // plus 38.4 plus the error of a limit on the wrong side) below 128, where it would wrap.
+  localparam logic signed [4:0] OFFSET_LOW = -5'sd10;
+  localparam logic signed [4:0] OFFSET_HIGH = 5'sd10;
 
   // Bytes left before the length is known
   localparam logic [8:0] LEFT_FIRST = 9'h1FF;
@@ -486,7 +488,7 @@ module demod #(
   assign move_rounded = estimate_move + 8'sd2;
   assign move_units = move_rounded[7:2];
   assign offset_sum = $signed({{2{detect_word[58]}}, detect_word[58:54]}) + $signed({move_units[5], move_units});
-  assign search_offset = offset_sum > 7'sd11 ? OFFSET_HIGH : offset_sum < -7'sd11 ? OFFSET_LOW : offset_sum[4:0];
+  assign search_offset = offset_sum > 7'sd10 ? OFFSET_HIGH : offset_sum < -7'sd10 ? OFFSET_LOW : offset_sum[4:0];
   assign kept_step = estimate_step - $signed({move_units, 2'b00});
   assign kept_code = kept_step[8:3];
   assign kept_previous = kept_code > 6'sd7 ? 4'sd7 : kept_code < -6'sd8 ? -4'sd8 : kept_code[3:0];
@@ -496,9 +498,9 @@ module demod #(
 
   always_comb begin
     receive_next = receive_offset;
-    if (vote_up && detect_word[63] && receive_offset != OFFSET_HIGH) begin
+    if (vote_up && detect_word[63] && receive_offset < OFFSET_HIGH) begin
       receive_next = receive_offset + 5'sd1;
-    end else if (vote_down && !detect_word[63] && receive_offset != OFFSET_LOW) begin
+    end else if (vote_down && !detect_word[63] && receive_offset > OFFSET_LOW) begin
       receive_next = receive_offset - 5'sd1;
     end
   end

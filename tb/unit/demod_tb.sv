@@ -305,6 +305,23 @@ module demod_tb;
     cycle++;
   end
 
+  // Every stored offset estimate stays within -10 to +10 codes of 4 units
+  localparam int OFFSET_LIMIT = 10;
+
+  always @(posedge clk) begin
+    if (write_enable) begin
+      int estimate;
+      case (write_data[9:8])
+        2'b00: estimate = int'($signed(write_data[58:54]));
+        2'b11: estimate = 2 * int'($signed(write_data[63:60]));
+        default: estimate = int'($signed(write_data[62:58]));
+      endcase
+      if (estimate > OFFSET_LIMIT || estimate < -OFFSET_LIMIT) begin
+        fail($sformatf("offset estimate %0d stored in word %0d, mode %0d", estimate, write_address, write_data[9:8]));
+      end
+    end
+  end
+
   // Loud-detection table at the start of the early strong packet. Its held detection must own
   // an entry, and the misses of the window one bit early must own none, or its copies pass. A
   // copy's own held detection may take the other entry.
