@@ -104,14 +104,16 @@ class Phase:
         self.bits = bits[1:]
         self.reference = (angle + 4 * self.offset) & 0xFF
 
-    def detect(self, angle, bit):
-        """A detecting pass writes the offset in 8 units. A miss returns with it unchanged."""
+    def detect(self, angle, step, bit):
+        """A detecting pass updates the estimate as a search pass would and writes it in 8 units.
+        A miss returns with that and the step history. Returns the candidate's code."""
+        bits = self.bits + [bit]
+        self.offset, self.previous, self.moved = search_update(step, bits, self.offset, self.previous, self.moved)
         candidate = candidate_offset(self.offset)
         self.offset = 2 * candidate
-        self.previous = 0
-        self.moved = False
-        self.bits = [self.bits[1], bit]
+        self.bits = bits[1:]
         self.reference = (angle + 8 * candidate) & 0xFF
+        return candidate
 
     def hold(self, angle):
         self.reference = (angle + 4 * self.offset) & 0xFF

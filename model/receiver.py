@@ -90,9 +90,9 @@ def search(angle, known):
             pattern = sum((first ^ ((PREAMBLE_BITS - index) & 1)) << index for index in range(PREAMBLE_BITS))
             if strong and (window & ((1 << PREAMBLE_BITS) - 1)) == pattern:
                 address = window >> PREAMBLE_BITS
+                candidate = word.detect(int(angle[frame]), step, bit)
                 if address in known:
-                    hits.append((frame, address, offset.candidate_offset(word.offset)))
-                word.detect(int(angle[frame]), bit)
+                    hits.append((frame, address, candidate))
                 run = 40
             else:
                 word.search(int(angle[frame]), step, bit)

@@ -82,7 +82,8 @@ module demod #(
   //               [58:54] offset, [62:59] previous step, [63] step moved
   //   candidate   [17:10] link index, [49:18] address, [56:50] level, [57] first wait done,
   //               later second header bit, [58] first header bit, [59] lookup dropped,
-  //               [63:60] offset in 8 units
+  //               [63:60] offset in 8 units. From the detection to the merge, [59:57] and
+  //               [11:10] carry the search step history {previous step, step moved}.
   //   receive     [33:10] crc, [40:34] whitening, [48:41] byte behind a marker bit,
   //               [57:49] bytes left, [62:58] offset, [63] last vote up
   localparam int WORD_BITS = 64;
@@ -410,8 +411,6 @@ module demod #(
   logic       confirm;
   logic [5:0] pass_channel;
   logic       header_bit;
-  logic [4:0] offset_rounded;
-  logic [3:0] candidate_offset;
 
   assign candidate = valid_stage[DETECT_STAGE-1] && symbol_mode == MODE_CANDIDATE;
   assign waited = symbol_word[57];
@@ -419,8 +418,6 @@ module demod #(
   assign confirm = candidate && !symbol_copy && waited;
   assign pass_channel = channel_stage[DETECT_STAGE-1];
   assign header_bit = symbol_bit ^ (waited ? pass_channel[1] : pass_channel[0]);
-  assign offset_rounded = symbol_word[58:54] + 5'd1;
-  assign candidate_offset = offset_rounded[4:1];
 
   // Detection register
   logic [WORD_BITS-1:0] detect_word;
@@ -452,7 +449,8 @@ module demod #(
   end
 
   // Next word. Ending words are kept, and candidate words only take their header bits. A
-  // detection writes the candidate layout at once, with its offset in 8 units.
+  // detection writes the candidate layout at once and carries its search estimate in [63:59]
+  // to the second half, which writes the candidate's estimate in 8 units.
   always_ff @(posedge clk) begin
     lk_frame <= phase_stage[DETECT_STAGE-1] ? detection_odd : detection_even;
     lk_link <= symbol_word[17:10];
@@ -460,7 +458,7 @@ module demod #(
     if (receiving) begin
       detect_word <= {symbol_word[63:49], data_bit, byte_bits[7:1], white_next, crc_next, symbol_word[9:0]};
     end else if (searching && detect) begin
-      detect_word <= {candidate_offset, 3'b000, symbol_level, shift_next, 2'b00, MODE_CANDIDATE, symbol_word[7:0]};
+      detect_word <= {symbol_word[58:54], 2'b00, symbol_level, shift_next, 2'b00, MODE_CANDIDATE, symbol_word[7:0]};
     end else if (searching) begin
       detect_word <= {symbol_word[63:54], strong_next, shift_next, MODE_SEARCH, symbol_word[7:0]};
     end else if (ending) begin
@@ -473,11 +471,18 @@ module demod #(
   assign lk_aa = detect_word[49:18];
   assign lk_channel = channel_stage[DETECT_STAGE];
 
-  // Offset estimate, second half
+  // Offset estimate, second half. A detecting pass moves its estimate as a search pass would,
+  // and the candidate takes it in 8 units, rounded, so a miss returns with the estimate and
+  // step history of a search pass. Window matches on noise come in runs at the start of a
+  // preamble, and an estimate held still on them came too late for the preamble check.
+  logic signed [4:0] estimate_before;
   logic signed [7:0] move_rounded;
   logic signed [5:0] move_units;
   logic signed [6:0] offset_sum;
   logic signed [4:0] search_offset;
+  logic signed [6:0] candidate_sum;
+  logic signed [5:0] candidate_half;
+  logic signed [3:0] candidate_offset;
   logic signed [8:0] kept_step;
   logic signed [5:0] kept_code;
   logic signed [3:0] kept_previous;
@@ -487,8 +492,12 @@ module demod #(
 
   assign move_rounded = estimate_move + 8'sd2;
   assign move_units = move_rounded[7:2];
-  assign offset_sum = $signed({{2{detect_word[58]}}, detect_word[58:54]}) + $signed({move_units[5], move_units});
+  assign estimate_before = detected ? detect_word[63:59] : detect_word[58:54];
+  assign offset_sum = $signed({{2{estimate_before[4]}}, estimate_before}) + $signed({move_units[5], move_units});
   assign search_offset = offset_sum > 7'sd10 ? OFFSET_HIGH : offset_sum < -7'sd10 ? OFFSET_LOW : offset_sum[4:0];
+  assign candidate_sum = $signed({{2{estimate_before[4]}}, estimate_before}) + $signed({move_units[5], move_units}) + 7'sd1;
+  assign candidate_half = candidate_sum[6:1];
+  assign candidate_offset = candidate_half > 6'sd5 ? 4'sd5 : candidate_half < -6'sd5 ? -4'sd5 : candidate_half[3:0];
   assign kept_step = estimate_step - $signed({move_units, 2'b00});
   assign kept_code = kept_step[8:3];
   assign kept_previous = kept_code > 6'sd7 ? 4'sd7 : kept_code < -6'sd8 ? -4'sd8 : kept_code[3:0];
@@ -513,6 +522,9 @@ module demod #(
       estimated_word[63:54] = {estimate_moved, kept_previous, search_offset};
     end else if (detect_word[9:8] == MODE_RECEIVE) begin
       estimated_word[63:58] = {vote_next, receive_next};
+    end else if (detected) begin
+      estimated_word[63:57] = {candidate_offset, kept_previous[3:1]};
+      estimated_word[11:10] = {kept_previous[0], estimate_moved};
     end
   end
 
@@ -602,15 +614,18 @@ module demod #(
   // or a dropped lookup is counted only once the copy check has passed.
   assign held = detect_stage[RESPONSE_STAGE] && (advert_response || response_lost || response_hit || response_parity_err);
   assign plain_miss = detect_stage[RESPONSE_STAGE] && !held;
-  assign candidate_word = {word_stage[RESPONSE_STAGE][63:60], !advert_response && response_lost,
-                           word_stage[RESPONSE_STAGE][58:18], advert_response ? 8'd0 : response_link,
+  assign candidate_word = {word_stage[RESPONSE_STAGE][63:60], !advert_response && response_lost, 2'b00,
+                           word_stage[RESPONSE_STAGE][56:18], advert_response ? 8'd0 : response_link,
                            word_stage[RESPONSE_STAGE][9:0]};
 
   // A miss goes back to search with the bits it has, so the window one bit later can still
   // detect on the next pass. Any strong run of 33 or more detects alike, so 40 stands in for
-  // the run that the candidate word overwrote. The offset comes back from the candidate's,
-  // with the previous step cleared.
-  assign search_word = {5'd0, word_stage[RESPONSE_STAGE][63:60], 1'b0, 6'd40, word_stage[RESPONSE_STAGE][49:12],
+  // the run that the candidate word overwrote. The offset comes back from the candidate's, and
+  // the step history from the bits that carried it. A match on noise at the start of a
+  // preamble under an estimate far off must not clear that history, or the jump comes too late.
+  assign search_word = {word_stage[RESPONSE_STAGE][10], word_stage[RESPONSE_STAGE][59:57],
+                        word_stage[RESPONSE_STAGE][11], word_stage[RESPONSE_STAGE][63:60], 1'b0, 6'd40,
+                        word_stage[RESPONSE_STAGE][49:12],
                         MODE_SEARCH, word_stage[RESPONSE_STAGE][7:0]};
 
   // Second wait pass, answered by the commit
