@@ -730,10 +730,25 @@ module demod #(
     for (int stage = DETECT_STAGE + 2; stage <= LAST; stage++) begin
       if (stage == MERGE_STAGE) begin
         word_stage[stage] <= merged_word;
-      end else if (stage == MERGE_STAGE + 1 && pk_byte_valid) begin
-        word_stage[stage] <= {word_stage[stage-1][63:49], 8'h80, word_stage[stage-1][40:0]};
       end else begin
         word_stage[stage] <= word_stage[stage-1];
+      end
+    end
+  end
+
+  // A completed byte leaves at the merge and gets its marker back at the write register, so
+  // the merge may move up to the last stage.
+  logic byte_written [MERGE_STAGE:LAST];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = MERGE_STAGE; stage <= LAST; stage++) begin
+        byte_written[stage] <= 1'b0;
+      end
+    end else begin
+      byte_written[MERGE_STAGE] <= byte_stage[RESPONSE_STAGE];
+      for (int stage = MERGE_STAGE + 1; stage <= LAST; stage++) begin
+        byte_written[stage] <= byte_written[stage-1];
       end
     end
   end
@@ -834,7 +849,8 @@ module demod #(
       wr_data_q <= '0;
     end else begin
       wr_addr_q <= {1'b0, phase_stage[LAST], channel_stage[LAST]};
-      wr_data_q <= {word_stage[LAST][63:8], word_stage[LAST][7:0] + stored_offset};
+      wr_data_q <= {word_stage[LAST][63:49], byte_written[LAST] ? 8'h80 : word_stage[LAST][48:41],
+                    word_stage[LAST][40:8], word_stage[LAST][7:0] + stored_offset};
     end
   end
 
