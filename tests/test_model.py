@@ -17,6 +17,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import ble            # noqa: E402
 import csa            # noqa: E402
 import link_table     # noqa: E402
+import offset         # noqa: E402
 import receiver       # noqa: E402
 import records        # noqa: E402
 import rf             # noqa: E402
@@ -311,6 +312,23 @@ class LinkTableRules(unittest.TestCase):
             channels.append(first.channel)
         self.assertEqual(channels[5:], [26, 36, 9, 19, 29])
         self.assertEqual((first.event, second.event), (65540 - csa.CSA1_COUNT_MODULUS, 4))
+
+
+class OffsetEstimate(unittest.TestCase):
+    def test_estimate_stays_in_range(self):
+        for start in range(offset.OFFSET_MIN, offset.OFFSET_MAX + 1):
+            word = offset.Phase()
+            word.offset = start
+            word.bits = [0, 1]
+            word.detect(0, 127, 0)
+            self.assertLessEqual(abs(word.offset), offset.OFFSET_MAX)
+            for step in (127, 127, -128, -128):
+                word.receive(0, step)
+                self.assertLessEqual(abs(word.offset), offset.OFFSET_MAX)
+
+    def test_corrected_step_cannot_wrap_on_the_first_preamble_step(self):
+        # First preamble step after the carrier ramp, 150 kHz, and an estimate at the far limit
+        self.assertLess(46 + 256 * 150e3 / 1e6 + 4 * offset.OFFSET_MAX, 128)
 
 
 class RecordsAndBuffer(unittest.TestCase):
