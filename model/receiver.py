@@ -63,8 +63,8 @@ COPY_MARGIN_DB = 30.0
 COPY_WINDOW = (-4, 4)
 
 
-# The demodulator's window: 34 strong steps and the last five preamble bits
-STRONG_STEPS = 34
+# The demodulator's window: 35 strong steps and the last five preamble bits
+STRONG_STEPS = 35
 PREAMBLE_BITS = 5
 
 

@@ -319,11 +319,11 @@ module demod #(
 
   // A sample phase that sits near the symbol centres can still match by luck, with phase
   // steps close to zero at every bit change. We only let a phase detect when none of the last
-  // 34 steps lies between -12 and +11 (of 256), so that the better phase owns it. The first three
-  // preamble steps are left out because the offset estimate is still settling on them.
+  // 35 steps lies between -12 and +11 (of 256), so that the better phase owns it. The first five
+  // preamble steps are left out because the offset estimate may still be settling on them.
   assign strong_run = symbol_word[53:48];
   assign strong_next = symbol_weak ? 6'd0 : (strong_run == 6'd63 ? 6'd63 : strong_run + 6'd1);
-  assign strong_window = strong_run >= 6'd33 && !symbol_weak;
+  assign strong_window = strong_run >= 6'd34 && !symbol_weak;
 
   // Last five preamble bits
   assign preamble_want = shift_next[6] ? 5'h0A : 5'h15;
@@ -374,8 +374,8 @@ module demod #(
     end
   end
 
-  // Receive votes. A run step beyond 72 or an isolated step inside 20 tells the side that the
-  // estimate lags on.
+  // Receive votes. A long run step or a short isolated step tells the side that the estimate
+  // lags on.
   always_ff @(posedge clk) begin
     estimate_move <= move_next;
     estimate_step <= $signed(symbol_step) - (symbol_bit ? 8'sd48 : -8'sd48);
@@ -619,7 +619,7 @@ module demod #(
                            word_stage[RESPONSE_STAGE][9:0]};
 
   // A miss goes back to search with the bits it has, so the window one bit later can still
-  // detect on the next pass. Any strong run of 33 or more detects alike, so 40 stands in for
+  // detect on the next pass. Any strong run of 34 or more detects alike, so 40 stands in for
   // the run that the candidate word overwrote. The offset comes back from the candidate's, and
   // the step history from the bits that carried it. A match on noise at the start of a
   // preamble under an estimate far off must not clear that history, or the jump comes too late.
