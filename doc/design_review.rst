@@ -287,9 +287,9 @@ for the phase 0.1 symbol off. Packets at offsets of 0.4/0.1 and 0.3/0.2
 symbol with 20 dB SNR, and a 251-byte packet with a 50 ppm clock error, are
 all received in tb/unit/demod_tb.sv, with the late phase owning the first.
 The probe found a different weakness of the same rule instead. With the
-carrier-offset estimate and the 34-step window, 200 link packets with 37-byte
-PDUs at random timing offsets through tb/unit/demod_tb.sv lose 3 at 20 dB
-SNR, 19 at 17 dB and 155 at 11 dB (135 not detected, 20 with a bad CRC). The
+carrier-offset estimate and the 35-step window, 200 link packets with 37-byte
+PDUs at random timing offsets through tb/unit/demod_tb.sv lose 4 at 20 dB
+SNR, 23 at 17 dB and 159 at 11 dB (141 not detected, 18 with a bad CRC). The
 specification states this, and the requirements give no sensitivity target
 to hold it to.
 

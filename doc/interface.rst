@@ -565,7 +565,9 @@ connection's first event modulo 65,527, or any value whose hop times
 (value+1) modulo 37 is the unmapped channel of event e. Until
 connEventCounter first wraps this is connEventCounter itself, because
 65,527 to 65,535 are taken modulo 65,527 at the next advance. A read of a
-CSA #1 link returns the count modulo 65,527.
+CSA #1 link returns the field as stored. That is the count modulo 65,527,
+except that a value of 65,527 to 65,535 written by the host reads back
+unchanged until the link's next advance.
 
 Records
 -------

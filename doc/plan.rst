@@ -346,20 +346,26 @@ the estimate already added, so the pass gets the corrected step from the
 same single subtraction as an uncorrected one.
 
 A corrected step between -12 and +11 is weak, and a phase may detect only
-when its last 34 steps, this one included, are all strong. The window covers
-the access address and the last two preamble bits, and the first preamble
-steps are left out because the estimate is still settling on them. Without
-this rule a phase that samples near the symbol edges matches the access
-address by luck, often one frame before the good phase, and then decodes with
-errors. With the rule, the phase that detects first owns the packet. A phase
+when its last 35 steps, this one included, are all strong. The window covers
+the access address and the last three preamble bits, and the first five
+preamble steps are left out because the estimate may still be settling on
+them. Without this rule a phase that samples near the symbol edges matches
+the access address by luck, often one frame before the good phase, and then
+decodes with errors. With the rule, the phase that detects first owns the packet. A phase
 0.4 symbol from the edges does not pass, because its steps on alternating
 bits are about 11 of 256, against 35 for the other phase 0.1 symbol from the
 edges. Note that the rule also costs sensitivity, because at a low SNR a
 single weak step in the window keeps a phase from detecting. The design
 review gives the measured losses.
 
-The estimate is a signed code e of 4 units (range -44 to +44, that is 172
-kHz). In search mode the word also keeps the previous corrected step, as a
+The estimate is a signed code e of 4 units, limited to -10 to +10 (-40 to
++40, that is 156 kHz). The limit covers the 38.4 of 150 kHz and keeps the
+corrected step from wrapping at the start of a packet. The largest step of a
+preamble is the first one after the carrier ramp, about 46, so a packet at
++150 kHz that meets an estimate at -10 gives 46 + 38.4 + 40 = 124.4, below
+128. At -11 it would give 128.4, which reads as -128 and is decided 0.
+
+In search mode the word also keeps the previous corrected step, as a
 4-bit code q that stands for 8 q + 4 around +48 after a 1 and -48 after a 0,
 and a flag that the step before it changed by 16 or more. A search pass
 moves the estimate as follows, with pair the midpoint of the step and the
@@ -385,13 +391,22 @@ On alternating bits the midpoint of two steps is the offset itself for a
 phase near the symbol edges, and within 8 of it for a phase a quarter symbol
 off, so the estimate settles within two or three preamble steps from
 wherever the noise before the packet left it, and the access address leaves
-it alone except where its bits alternate. A detection writes the estimate
-into the candidate word as a code of 8 units, rounded. In receive mode the
-estimate follows drift by votes. A step of a 1 beyond +72 or of a 0 above
--20 votes up, a step of a 1 below +20 or of a 0 below -72 votes down, and two
-votes in a row in the same direction move the estimate by one code. The
-word keeps the direction of the last vote. This follows the 400 Hz/us of the
-specification (0.1 unit per symbol) with a lag of a few units.
+it alone except where its bits alternate. A detecting pass moves the
+estimate and keeps the previous step as a search pass would, and writes the
+estimate into the candidate word as a code of 8 units, rounded (-5 to +5).
+Until the merge the previous step and its flag travel in candidate bits that
+are filled only at the merge, so a plain miss returns with them. This
+matters because the strong carrier steps under an estimate far off often
+complete a strong window on the noise before a packet, and such matches come
+in runs of two or three. Without the move and the history on those passes
+the jump would come too late for the checked preamble bits.
+
+In receive mode the estimate follows drift by votes. A step of a 1 of +72 or
+more, or of a 0 of -20 or more, votes up. A step of a 1 below +20, or of a 0
+below -72, votes down. Two votes in a row in the same direction move the
+estimate by one code, within the limits. The word keeps the direction of
+the last vote. This follows the 400 Hz/us of the specification (0.1 unit per
+symbol) with a lag of a few units.
 
 For example, a packet 100 kHz off (25.6 units) that starts on a word whose
 estimate the noise left at -12 gives preamble steps of about +73 and +3 on a
@@ -423,8 +438,8 @@ only reads the link table. It changes no record, age or counter.
      - Candidate with the advertising flag
    * - Plain miss
      - Search mode, with the 38 bits of the window kept, the strong run set
-       to 40, the estimate taken back from the candidate's and the previous
-       step cleared
+       to 40, the estimate taken back from the candidate's, and the previous
+       step and its flag as the detecting pass left them
 
 A candidate keeps the access address, the level of the detecting sample, the
 link index, the drop flag and its offset estimate. The advertising flag is
@@ -460,6 +475,15 @@ The receive word is written with the two header bits of the wait already
 shifted through the whitening and CRC registers and into the byte being
 assembled, so the pass that starts the packet is also the one that receives
 its second header bit. It takes the candidate's estimate in 4 units.
+
+Noise matches a window too. With uniform random angles the model matches
+9.8e-4 of its passes, about 78,000 a second over the 80 million passes a
+second of all channels, and nearly every such lookup misses. With 256 links
+stored, a match on noise hits a stored address about every 210 s. That hit
+is committed like a packet of the link: pk_start is sent, DET_COUNT counts,
+a record with a bad CRC leaves and counts in CRC_BAD, and the age of the way
+is reset. In about 1 of 18 such hits the channel is also ch(e+1) or the
+channel of a resync (2 in 37), and the link advances or resyncs.
 
 A phase can match one symbol early when the step before the preamble is
 strong and continues the alternation, for example in noise or without a
@@ -528,7 +552,8 @@ CRC bytes last, all dewhitened.
        dewhitening, CRC step and byte shift. Change and midpoint of the
        step and the previous one, and the receive votes, registered.
    * - 11
-     - Byte count, end of packet, CRC-zero flag, new estimate
+     - Byte count, end of packet, CRC-zero flag, new estimate, and for a
+       detecting pass the candidate's estimate and the step history
    * - 17
      - The matcher's response register loads, for a lookup or a commit
    * - 18
@@ -536,16 +561,14 @@ CRC bytes last, all dewhitened.
    * - 19
      - Merge, pk_* events and counters registered, a held detection
        written to the copy check's table
-   * - 20
-     - The byte of a word whose byte was completed replaced by the marker
    * - 22 (D+12)
-     - Write address and data registered, the estimate added to the angle
+     - Write address and data registered, the estimate added to the angle,
+       the marker put back into a completed byte
    * - 23
      - u_cs0 and u_cs1 write the word
 
-A pass lives 23 cycles. Apart from putting the marker back into a completed
-byte, the four stages between the merge and the write register only hold the
-write 12 cycles after the detection register. After a
+A pass lives 23 cycles. The stages between the merge and the write register
+only hold the write 12 cycles after the detection register. After a
 core reset the clear writes zero to all 80 words, one per cycle, and drops
 the channel samples that arrive meanwhile. It ends 82 cycles after it starts.
 
@@ -2240,8 +2263,12 @@ and times each detection's lookup to the response register. It fails above
 59 detections with a lookup. The result is
 in the pass's write-back at D+12, which tb/unit/demod_tb.sv checks for
 every detection with a matcher stub of fixed latency. The demodulator keeps
-the lookup latency as a parameter, which can grow to 9 before the merge
-would come after the write register. The longest hop is about 1.2 mm, from the
+the lookup latency as a parameter, but only 7 passes that bench. At 8 and 9
+every answer still reaches the write-back, while the copy check's table is
+written one or two cycles later. A copy that detects 4 frames before its
+packet then needs a channel at least 12 or 13 cycles later in the frame, and
+in the bench a copy on channel 33 of a packet on channel 22 starts a packet.
+Above 9 the merge would come after the write register. The longest hop is about 1.2 mm, from the
 matcher's response register back to the demodulator. A register-to-register
 hop leaves 7.142 - 0.21 - 0.49 - 0.19 = 6.2 ns for the wire and its
 repeaters at the slow corner, with 0.49 ns for the derated clock to output

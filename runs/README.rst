@@ -714,6 +714,15 @@ that change do not compare.
      -
      - not run
      - 63,097 cells, 1,937,125 um2 (+2,023); offset packets at +-40 to +-150 kHz and a 50 kHz drift received; top-level bench 17 of 17 (runs/demod-offset-1.rst)
+   * - demod-offset-2
+     - 6d375d5
+     - unit benches over 55 seeds, sensitivity, top-level bench, synthesis
+     -
+     -
+     -
+     -
+     - not run
+     - 63,265 cells, 1,938,528 um2 (-95); 200 packets at +-150 kHz after noise received at every seed, 140 lost over 40 seeds before; top-level bench 17 of 17 (runs/demod-offset-2.rst)
    * - ring-drop-1
      - 1c2c28d (tests of 0f562b6)
      - ring unit bench, skewed-synchronizer runs and top-level bench before and after the fix
