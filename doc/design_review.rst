@@ -640,3 +640,81 @@ requirement was eased.
        reports every tapped net's loads before and after.
      - The electrical check of the ECO's configuration; the tapped-net
        table in runs/eco-counter-hold.rst.
+
+Review of the offset, counter-wrap and ring-drop changes
+--------------------------------------------------------
+
+After the demodulator began to remove the carrier offset, the CSA #1 event
+counter began to wrap at 65,527 and the register file began to confirm a
+ring drop a cycle late, one reviewer who had no part in the changes read the
+requirements and the changed plan, worked cases through the model and the
+unit benches, and reported the faults below. Each was checked and fixed. No
+requirement was eased. The reviewer found the counter hold in the RTL, the
+recomputed advertising flag, the CSA #1 wrap arithmetic and the ring-drop
+confirmation without fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A packet at +150 kHz after noise that left the search estimate at
+       its lowest code (-11, 44 units) has a first preamble step of about
+       46 + 38.4 + 44 = 128, which wraps to -128 and is decided 0. The
+       jump rule needs three equal bits and acts from preamble bit 4, so
+       bit 3 is wrong inside the preamble check. 5 and 2 of 108 packets were
+       never started at bench seeds 7 and 11.
+     - medium
+     - The estimate is limited to -10 to +10 codes in every mode, so the
+       first step stays below 128. A detecting pass moves the estimate and
+       keeps the step history as a search pass does, so that window
+       matches on noise ahead of a packet no longer hold the jump back.
+     - 100 packets at +150 kHz and 100 at -150 kHz after noise in
+       tb/unit/demod_tb.sv, none lost at seeds 1 to 12 and 97 to 139
+       (runs/demod-offset-2.rst).
+   * - R2
+     - The plan said that the lookup latency can grow to 9. At 9 the byte
+       marker was restored outside the stage loop and every byte after the
+       first was wrong, and at 8 both the old and the new RTL let a copy
+       start a packet.
+     - low
+     - The marker is put back at the write register. The plan states the
+       latency of 7 and what fails at 8 and 9.
+     - demod_tb at latencies 7, 8 and 9 (runs/demod-offset-2.rst).
+   * - R3
+     - A search estimate of 11 became candidate code 6 and a receive
+       estimate of 12, and the up-vote limit let it climb to 15, next to a
+       wrap to -16. The model limited it at 11.
+     - low
+     - Limits by comparison in every mode and a candidate code of -5 to
+       +5. The model matches the RTL.
+     - The estimate range check in demod_tb and in tests/test_model.py.
+   * - R4
+     - The interface said that a read of a CSA #1 link returns the count
+       modulo 65,527, but a host write of 65,527 to 65,535 reads back as
+       written until the next advance.
+     - low
+     - The interface says so.
+     - link_matcher_tb with the wrap vectors.
+   * - R5
+     - The plan's receive-vote boundaries (beyond +72, above -20) differed
+       from the RTL's (+72 or more, -20 or more).
+     - low
+     - The plan gives the RTL's boundaries.
+     - model/offset.py against demod_tb.
+   * - R6
+     - Window matches on noise rose from 1.5e-5 to about 1.1e-3 a pass, so
+       with 256 links stored a match hits a stored address about every
+       190 s instead of every 3.9 h, and the hit commits a bad-CRC packet
+       and resets the link's age.
+     - low
+     - Longer checks were tried once acquisition was fixed. A six-bit
+       preamble check and a 36-step window each lost a test packet, so the
+       window is 35 steps and the plan states the rate and what a hit on
+       a stored address does.
+     - runs/demod-offset-2.rst (rates over 10^6 noise passes).
