@@ -984,6 +984,7 @@ if {[llength $resized]} {
 # typical on the placement estimate).
 set split_distance [dbu 100.0]
 set splits 0
+set emptied 0
 for {set round 0} {$round < 3} {incr round} {
     set split_nets [lsort -unique [lmap entry [clock_pins_over $leaf_slew_target] { [lindex $entry 0] getNet }]]
     set round_splits 0
@@ -1037,14 +1038,25 @@ for {set round 0} {$round < 3} {incr round} {
             }
             incr round_splits
         }
+
+        # A leaf whose sinks all went to new buffers drives nothing, so its
+        # driver goes too. The router's trunk pass stops on a clock net
+        # without a wire.
+        if {[llength [$net getITerms]] == 1} {
+            [$driver findITerm A] disconnect
+            [$driver findITerm X] disconnect
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr emptied
+        }
     }
     if {!$round_splits} break
     legalize
     estimate_parasitics -placement
 }
 set leaf_over [clock_pins_over $leaf_slew_target]
-set leaf_report [format "leaf slew target %.0f ps at slow: %d drivers sized up, %d far leaves split, %d clock pins still over" \
-    [expr {$leaf_slew_target * 1000}] [llength $resized] $splits [llength $leaf_over]]
+set leaf_report [format "leaf slew target %.0f ps at slow: %d drivers sized up, %d far leaves split, %d emptied leaf drivers removed, %d clock pins still over" \
+    [expr {$leaf_slew_target * 1000}] [llength $resized] $splits $emptied [llength $leaf_over]]
 puts $leaf_report
 
 # Setup and hold repair
