@@ -179,7 +179,11 @@ The cell area falls by 95 um2, so the new flags and adder cost no area
 that synthesis shows.
 
 make test passes (model tests, unit benches, four-state check, skewed
-synchronizers).
+synchronizers). ``signoff run --only mutants,coverage -j 4`` on 6d375d5
+passes both (coverage 3 of 3, mutants 2 of 2 in 748 s). Of its six
+survivors one is in the demodulator (109, the negative half of the weak band
+stuck at 0), which the top-level bench misses and tb/unit/demod_tb.sv
+catches.
 
 Open
 ----
