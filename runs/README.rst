@@ -741,3 +741,21 @@ that change do not compare.
      -
      -
      - survivor 111 writes only the link word of the new free tail at a drop; 248 such drops, no port difference, no test added (runs/mutants-11.rst)
+   * - candidate-3
+     - 6a3aeb0
+     - final (make signoff, stopped at the signoff run)
+     - +0.174
+     - 0.0
+     - +0.026
+     - 0
+     - 0 (router)
+     - 63,268 cells, 1,588,841 um2; 106.49 mW; eight sign-off checks PASS (runs/release-8.rst)
+   * - release-8
+     - 4953e8b
+     - route (stopped in the trunk pass)
+     - -0.059 (grt)
+     - -0.1 (grt)
+     - +0.091 (grt)
+     - 0
+     - n/a
+     - a leaf clock buffer left without loads by the far-leaf split, fixed in 2bda644 (runs/release-8.rst)
