@@ -741,3 +741,12 @@ that change do not compare.
      -
      -
      - survivor 111 writes only the link word of the new free tail at a drop; 248 such drops, no port difference, no test added (runs/mutants-11.rst)
+   * - mutants-12
+     - 4953e8b
+     - demodulator unit bench and single-case top-level runs on survivor 109, with the model's receiver
+     -
+     -
+     -
+     -
+     -
+     - survivor 109 hands some packets to the phase far from the symbol edges, a timestamp one frame early; bad CRC or loss only at 18 dB, in 2 of the 6 of 36 draws that the design passes, and for one of them at 1 of 10 sample alignments; unit bench FAIL at 4 of 5 seeds; no top-level test added (runs/mutants-12.rst)
