@@ -759,3 +759,12 @@ that change do not compare.
      - 0
      - n/a
      - a leaf clock buffer left without loads by the far-leaf split, fixed in 2bda644 (runs/release-8.rst)
+   * - mutants-12
+     - 4953e8b
+     - demodulator unit bench and single-case top-level runs on survivor 109, with the model's receiver
+     -
+     -
+     -
+     -
+     -
+     - survivor 109 hands some packets to the phase far from the symbol edges, a timestamp one frame early; bad CRC or loss only at 18 dB, in 2 of the 6 of 36 draws that the design passes, and for one of them at 1 of 10 sample alignments; unit bench FAIL at 4 of 5 seeds; no top-level test added (runs/mutants-12.rst)
