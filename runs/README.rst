@@ -3,9 +3,8 @@ Runs
 
 Every run that decided something is listed here, failed ones too. Each has a
 short record beside this file. signoff.csv holds, under ble_capture, the
-figures of the candidate build of release 1.2 (commit d8c4112, built at 14
-threads), and under counter_hold those of run candidate-2 of the ECO,
-written by ``signoff run --only
+figures of run release-9 (commit 2bda644, built at 14 threads), and under
+counter_hold those of run candidate-2 of the ECO, each written by ``signoff run --only
 bench,size,placement,routing,power,slack,exceptions,constrained --record``
 on that build. Timing is at the
 slow corner in func mode with the long-life derates and the specification's
@@ -768,3 +767,12 @@ that change do not compare.
      -
      -
      - survivor 109 hands some packets to the phase far from the symbol edges, a timestamp one frame early; bad CRC or loss only at 18 dB, in 2 of the 6 of 36 draws that the design passes, and for one of them at 1 of 10 sample alignments; unit bench FAIL at 4 of 5 seeds; no top-level test added (runs/mutants-12.rst)
+   * - release-9
+     - 2bda644
+     - sign-off (make signoff from a clean clone)
+     - +0.176
+     - 0.0
+     - +0.018
+     - 0
+     - 1 (M2.b)
+     - SIGNOFF FAIL, 28 passed (rtl, drc); 63,255 cells, 1,589,971 um2; 106.65 mW; placed density 115 squares (runs/release-9.rst)

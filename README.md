@@ -10,7 +10,7 @@ table from CONNECT_IND PDUs, and matched packets leave at the east end as timest
 32-bit valid/ready stream. Configuration and counters are reached over a daisy-chained register
 ring. The block is a 5:1 strip, 4,322.88 x 876.96 um, with five SRAM macros in each of its two rows.
 
-![Routed block, run release-7: macros grey, cells coloured by unit (west units blue, pfb_filter and dft40 green, demod orange, link_matcher red, conn_learner purple, record_builder brown), spare cells magenta, the core_clk trunk black](runs/release-7-units.png)
+![Routed block, run release-9: macros grey, cells coloured by unit (west units blue, pfb_filter and dft40 green, demod orange, link_matcher red, conn_learner purple, record_builder brown), spare cells magenta, the core_clk trunk black](runs/release-9-units.png)
 
 The specification is in doc/plan.rst (the design, memories bit by bit, clocking, floorplan and the
 derived budgets) and doc/interface.rst (ports, ring frames, registers, records and the outcome
@@ -19,71 +19,103 @@ block, and doc/design_review.rst keeps the reviews of the plan and of its change
 
 ## Status
 
-**Not signed off.** Release 1.2 is commit 370f93a, and its `make signoff` from a clean clone, run
-release-7 (runs/release-7.rst), gave **SIGNOFF PASS, 30 passed** from the signoff command. The block is not
-signed off because the own placed-density check still fails, as listed below. Releases 1.1 (commit
-1e4ce2c, run release-6) and 1.0 (commit ea94990, run release-3) also passed the signoff command.
+**Not signed off.** Release 1.4 was built as commit 2bda644, and its `make signoff` from a clean clone, run
+release-9 (runs/release-9.rst), gave **SIGNOFF FAIL, 28 passed; failed: rtl, drc** from the signoff command. The rtl check and one Metal2 spacing marker of the DRC decks fail, and the own placed-density check still fails, as listed below, so release 1.4 is **not released** and the block is not signed off.
+Release 1.2 (commit 370f93a, run release-7) is the latest release, and it, 1.1 (commit 1e4ce2c, run
+release-6) and 1.0 (commit ea94990, run release-3) passed the signoff command. Release 1.3 was
+never released. The table below gives release-9's figures.
 
-**Release 1.3 is built but not released.** It adds CTRL bit 2 (counter_hold), which holds the
-fourteen event counters so that a host can read them as one consistent set (doc/interface.rst), as
-a metal-only ECO on release 1.2's layout: seven spare cells of group 9, connected on Metal1 to Metal3
-and Via1 and Via2, with every layer from Via3 up and every cell as release 1.2 made them
-(runs/eco-counter-hold.rst). The base was rebuilt at 14 threads and gave release-7's figures to the
-last digit (run base-1), and its hashes are kept in eco/counter_hold/base.sha256. The first sign-off
-of the ECO's configuration, run candidate-2 of commit 6f26e08, is summarized below; the release
-run from a clean clone of the release commit, its record (`--record`) and its hand-off have not been
-made, so the figures in the table below are still release 1.2's.
+Release 1.4 mends three faults that were seen at the ports, and lays the block out again with them
+in one new run of the same flow, outline, floorplan and constraints:
 
-Release 1.2 recovers power at the same function, period, outline and margins. Thirteen clock gates
-in the record builder, the register file, the learner and the matcher stop the clock of 3,486
-registers that load rarely, the tree builder places fewer buffers and no dummy loads, and the
-power on the sustained workload falls from 139.3 to 106.3 mW (runs/power-1.rst). The block also
-carries 78 groups of spare cells for metal-only ECOs (runs/spares-1.rst). runs/signoff.csv was
-recorded on a candidate build of d8c4112, which differs from the release only by the split of two
-clock-tree nets over the fanout limit (runs/release-7.rst). Figures are from run release-7 of commit
-370f93a unless a row names another run.
+- A link that uses Channel Selection Algorithm #1 kept its hop only until its 16-bit event counter
+  wrapped. The record's counter now counts modulo 65,527 (37 x 1,771) for such a link, so the
+  unmapped channel stays right across the wrap (doc/plan.rst, Link record; runs/csa1-wrap-1.rst).
+- Packets from a transmitter 75 kHz or more off its centre frequency were never recorded. Each
+  channel-state word now keeps a carrier-offset estimate, which is taken out before the bit
+  decision and the strong-step rule, so packets up to 150 kHz off and drifting 50 kHz are received
+  (doc/plan.rst, Demodulator; runs/demod-offset-1.rst and runs/demod-offset-2.rst).
+- A ring reset alone could count a frame in RING_DROP that was never discarded. A seen drop toggle
+  now counts only if the ring is still up a cycle later (runs/ring-drop-1.rst).
+
+The RTL also has CTRL bit 2 (counter_hold), which holds the fourteen event counters so that a host
+can read them as one consistent set (doc/interface.rst). Release 1.3 was to add it as a
+metal-only ECO on release 1.2's layout. That ECO was built and checked (run candidate-2,
+runs/eco-counter-hold.rst) but never released, and the new layout no longer needs it. Its scripts,
+patch and sign-off configuration stay in eco/counter_hold, outside the build and CI, and run at
+commit 3829456 (`make counter-hold` and `make signoff` there). The changed plan was reviewed again
+(doc/design_review.rst, findings R1 to R6).
+
+runs/signoff.csv holds the figures of release 1.2's run release-7 (rows ble_capture) and of the
+ECO's candidate-2 (rows counter_hold). runs/signoff.csv was then written (`--record`) from the release-9 build itself, replacing release-7's ble_capture rows; the release run's own record check passed 16 of 16 against release-7's rows. Figures are from run release-9 of commit 2bda644
+unless a row names another run.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.158 / +1.914 / +2.569 ns (slow with maximum RC, typical, fast); 0.143 ns aimed at | release-7, 370f93a |
-| Hold, slow and fast | uncertainty 0.05 ns | func +0.1024 / +0.0611 / +0.0218 ns and shift +0.1024 / +0.0611 / +0.0217 ns (slow, typical, fast) | release-7, 370f93a |
-| Scan shift | 25 MHz | shift setup +17.403 ns at slow; all 8 chains shift 3,340 cycles without a wrong bit (tests/scan/run.sh on the final database) | release-7, 370f93a |
-| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.323 ns at slow and 0.137 ns at fast, with the planned SRAM lead added to every macro clock pin; insertion delay 2.571 ns at slow (latest register, mean 2.437 ns), 1.162 ns at fast (flow/report_clock_skew.py with sign-off's parasitics) | release-7, 370f93a |
-| Clock-pin slew | 0.35 ns at slow; sign-off holds 150 ps at typical | worst 59.8 ps (64.8 ps after the tree, 59.8 ps after routing), u_dft.ch_frame[30] at typical after the ECO; clocks check 22 of 22 | release-7, 370f93a |
-| Power on the sustained workload | 125.0 mW for release 1.2 (release 1.1: 139.3 mW) | **106.34 mW** at typical: registers 51.56, clock network 28.48, other logic 14.01, macros 12.30 mW | release-7, 370f93a |
-| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-7, 370f93a |
-| Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | release-7 own checks (unit_12_cycle), 370f93a |
-| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,039 cells with the 10 macros after synthesis (sign-off's synth_cells); size check PASS | release-7, 370f93a |
-| Cell area with the spares | at or below release 1.1's 1,572,773 um2 | **1,578,169 um2** (sign-off's cell_area_um2), 5,396 um2 over, with 17,549 um2 of spares | release-7, 370f93a |
-| Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.1% | release-7, 370f93a |
-| Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew, load or fanout limit (electrical, 19 of 19) | release-7, 370f93a |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes; every non-leaf clock net on Metal4 and Metal5 under the double-width rule (own check) | release-7, 370f93a |
-| Antenna ratio | the PDK's rules | no net over the ratio (antenna check PASS) | release-7, 370f93a |
-| DRC, LVS | no violation | DRC clean (3 of 3 decks, the SRAM macros checked as the kit's black boxes); LVS clean (12 of 12) | release-7, 370f93a |
-| Static IR drop | 3% per rail | 0.09% (1.07 mV) on VDD and 0.17% (2.09 mV) on VSS at 106.34 mW, fed at the 517 crossings of the chip's TopMetal2 straps | release-7, 370f93a |
-| Coverage | 90% of lines and branches | 97.1% of lines, 94.4% of branches | release-7, 370f93a |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | release-7, 370f93a |
-| Placed density (own check) | no 20 um square over 90% | **111 squares** over 90%, worst 100% at x 1,780 um, y 180 um (release 1.1: 133) | release-7, 370f93a |
+| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.1764 / +1.9773 / +2.6126 ns (slow with maximum RC, typical, fast); 0.143 ns aimed at | release-9, 2bda644 |
+| Hold, slow and fast | uncertainty 0.05 ns | func +0.0958 / +0.0489 / +0.0181 ns and shift +0.0958 / +0.0489 / +0.0181 ns (slow, typical, fast) | release-9, 2bda644 |
+| Scan shift | 25 MHz | shift setup +17.513 ns at slow; all 8 chains shift 3,358 cycles without a wrong bit (tests/scan/run.sh on the final database) | release-9, 2bda644 |
+| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.341 ns at slow and 0.138 ns at fast; insertion delay 2.609 ns at slow (latest register, mean 2.436 ns), 1.157 ns at fast (flow/report_clock_skew.py with sign-off's parasitics, with the planned SRAM lead added to every macro clock pin) | release-9, 2bda644 |
+| Clock-pin slew | 0.35 ns at slow; sign-off holds 150 ps at typical | worst 105.9 ps at typical (150.0 ps on the placement estimate after the tree), u_dft.g_column[0].value_im[4][7] after the ECO; clocks check 22 of 22 | release-9, 2bda644 |
+| Power on the sustained workload | no limit since release 1.2's 125.0 mW | **106.65 mW** at typical: registers 52.14, clock network 28.52, other logic 13.67, macros 12.33 mW | release-9, 2bda644 |
+| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-9, 2bda644 |
+| Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | release-9 own checks (unit_12_cycle), 2bda644 |
+| Carrier offset and drift | the Core Specification's transmitter (150 kHz off, 50 kHz drift) | packets at +-40, +-75, +-100 and +-150 kHz and a 251-byte packet drifting 50 kHz at 400 Hz/us received with a good CRC (tb/unit/demod_tb.sv); 4 of 200 lost at 20 dB, 23 at 17 dB | runs/demod-offset-2.rst, 6d375d5 |
+| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,255 cells with the 10 macros after synthesis (sign-off's synth_cells); size check PASS | release-9, 2bda644 |
+| Cell area | release 1.2's 1,578,169 um2, spares included | **1,589,971 um2** (sign-off's cell_area_um2) | release-9, 2bda644 |
+| Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.3% | release-9, 2bda644 |
+| Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew, load or fanout limit (electrical, 19 of 19) | release-9, 2bda644 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes (6 of 6); every non-leaf clock net on Metal4 and Metal5 under the double-width rule (own check) | release-9, 2bda644 |
+| Antenna ratio | the PDK's rules | no net over the ratio (antenna check PASS) | release-9, 2bda644 |
+| DRC, LVS | no violation | DRC: 3 of 4 decks clean, 1 Metal2 space or notch marker (M2.b) at x 313.44 um, y 483.17 um; LVS clean (12 of 12) | release-9, 2bda644 |
+| Static IR drop | 3% per rail | 0.10% (1.16 mV) on VDD and 0.17% (2.04 mV) on VSS at 106.65 mW, fed at the 517 crossings of the chip's TopMetal2 straps (ir, 2 of 2) | release-9, 2bda644 |
+| Coverage | 90% of lines and branches | 97.1% of lines, 94.7% of branches | release-9, 2bda644 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | release-9, 2bda644 |
+| Placed density (own check) | no 20 um square over 90% | **115 squares over 90%, worst 100% at x 1,760 um, y 180 um** (release 1.2: 111) | release-9, 2bda644 |
 
-Open, with the best figure and its cause (signoff/pending lists the first):
+Open, with the best figure and its cause (signoff/pending lists the first two):
 
-- Placed density: 111 squares of 20 um over 90% in the placed release-7 (release-6: 133,
-  release-3: 147), rows of scan flip-flops along the macro halos in the front stretch. Four attempts
-  are recorded in runs/density-1.rst and runs/density-2.rst. Padded legalization reached 33 squares
-  but made setup at global routing worse in both pairs of runs, so it is off. No new attempt was
-  made in release 1.2, since the spares take up the area that the recovery freed.
-- Cell area with the spares is 5,396 um2 (0.34%) over release 1.1's. Three attempts to pay for the
-  spares are recorded in runs/power-1.rst: the lighter tree and the tree without dummy loads (kept,
-  about 17,800 um2 at the tree stage), a lower setup margin at global routing (3,000 um2, setup 0.13 ns worse, not kept),
-  and power-recovery sizing (9,900 um2, but it went with a rebuffer chain that set setup at
-  -0.78 ns in the first candidate, and it was not tried again with the fix for the chain).
-- Mutants 3, 8, 12 and 23 over all modules and 99, 104 and 110 in control logic survive
-  (the bars are met). 12 and 99 are new in the sample and remove the reset of
-  u_regs.counter_value and u_learn.capturing, which the bench never reads after a core reset in
-  mid-traffic; the bench is locked for this release, so no test was added.
+- The signoff command's rtl check fails on release-9: 944 of 13,507 registers' next states and 388
+  macro inputs differ from the RTL, first the byte field of the channel-state write data, and 455
+  RTL registers (mostly merged write-mask bits) are left without a partner. It repeats when the
+  check runs alone on the same build. Candidate-3, one commit before the demodulator's review fixes,
+  passed it 7 of 7, and only rtl/demod.sv changed in between, yet points in units that did not change
+  differ as well. equiv and gatesim pass on release-9. The cause has not been found
+  (runs/release-9.rst).
+- The DRC decks find one Metal2 space or notch marker (M2.b) at x 313.44 um, y 483.17 um in the
+  delay-line stretch, where the router and the ECO's checks reported none. It has not been looked at
+  yet.
+- Placed density: 115 squares of 20 um over 90% in the placed release-9. Rows of scan flip-flops along the macro halos in the front stretch
+  set it (release-7: 111, release-6: 133, release-3: 147). Four attempts are recorded in
+  runs/density-1.rst and runs/density-2.rst. Padded legalization reached 33 squares but made setup
+  at global routing worse in both pairs of runs, so it is off. No new attempt was made in release
+  1.4.
+- Sensitivity: with the carrier offset taken out, the demodulator loses 4 of 200 link packets at
+  20 dB, 23 at 17 dB and 159 at 11 dB (release 1.2: 3, 19 and 155 on the same vectors), within a
+  few packets of the run-to-run spread. The requirements give no sensitivity target.
+- Window matches on noise rose from 1.5e-5 to 9.8e-4 of the passes, so with 256 links stored a
+  match on noise hits a stored address about every 210 s, commits a record with a bad CRC and
+  resets the link's age; about 1 in 18 such hits also advances or resyncs the link. A six-bit
+  preamble check or a 36-step window each lost a test packet (runs/demod-offset-2.rst).
+- The carrier-offset packets run in the demodulator's unit bench only. The top-level bench, whose
+  twelve runs take about 26 s of the 40 s allowed, has no carrier offset in its signal model, and
+  its CSA #1 wrap case sends packets every 110 us instead of every 1.25 ms (the unit bench sends
+  them at the nominal times).
+- A frame discarded in the last core cycles before a ring reset can go uncounted in RING_DROP, and
+  the drop confirmation widens that window by one core cycle (7 ns).
+- The demodulator's pass has no latency margin: with a lookup latency of 8 or 9 instead of 7 a copy
+  of a loud packet can start a packet (doc/plan.rst, The 12-cycle match).
+- Surviving mutants: 3 and 8 inside dft40 (invisible at the ports, runs/mutants-6.rst), 99 and 104
+  (argued equivalent at the ports), 111, a chunk link written at a drop, which never reaches the
+  ports (runs/mutants-11.rst), and 109, the negative half of the demodulator's weak band
+  stuck at 0, which tb/unit/demod_tb.sv catches but the top bench does not. At the ports it shows
+  only in low-SNR cases in which the real design passes by luck, so no top-level test was added
+  (runs/mutants-12.rst).
 - The block is about twice the requirements' estimate of 32,000 cells; the specification's planned
   size is the measured 62,847 (runs/synth-1.rst).
 
+Closed in release-9 (1.4): the CSA #1 event-counter wrap, packets from transmitters up to 150 kHz
+off their centre frequency, the RING_DROP count of an idle ring reset, and counter_hold in the RTL.
 Closed in release-7 (1.2): power at or under 125 mW (106.3 mW), spare cells for metal-only ECOs
 (inventory in doc/integration.rst), and RTL frozen again at 1efbdf8 with the new clock gates.
 
@@ -101,32 +133,6 @@ four-state reset check; constraints for func and shift with the long-life view (
 1.05 x 1.04 = 1.092); the flow from synthesis to GDS with macros, pins, guides and the clock
 structure placed by query; the power grid; eight scan chains; the clock trees with the double-width
 rule; the floorplan and scan check; and the hand-off views by `make handoff`, each read back.
-
-Release 1.3, not yet released (run candidate-2 of 6f26e08, `make signoff` in the working build):
-
-- The signoff command on signoff/counter_hold.toml gave **SIGNOFF FAIL, 30 passed; failed: record**
-  (no counter_hold row in runs/signoff.csv yet). frozen passed (cells added, removed, resized and
-  moved all 0; nets_rerouted 21), and so did equiv, rtl, gatesim, DRC, LVS, slack, electrical,
-  mutants (27 of 30, 17 of 20) and coverage. The record rows were then written from the same build.
-  Own checks: seven PASS, placed_density FAIL (111 squares, unchanged).
-- Figures of candidate-2 against release-7: func setup +0.1585 / +1.9142 / +2.5689 ns, hold
-  +0.1024 / +0.0611 / +0.0218 ns, clock-pin slew 59.2 ps at typical, core skew 0.323 / 0.137 ns and
-  insertion 2.571 / 1.162 ns, 106.34 mW, IR 0.17% on VSS, 1,578,169 um2 of cells. The new paths
-  have +0.378 ns setup and +0.207 ns hold at worst.
-- Open before the release: `make signoff` from a clean clone of the release commit (it rebuilds
-  the base, which must meet the kept hashes, applies the ECO and signs it off), `--record` from that
-  build (the rows in runs/signoff.csv come from candidate-2), the hand-off views from it, and
-  `--release` if nothing is open. The hand-off was built from run counter-hold-9, a repeat of the
-  ECO stage after its netlists moved to the timing session (candidate-2's netlist still listed the
-  ECO's temporary branch ports); its database and GDS equal candidate-2's bit for bit, and every
-  view read back.
-- The patched RTL synthesizes to 63,240 cells in Yosys's count against 63,049 for release 1.2,
-  since ABC maps the changed cones afresh; the layout has exactly release 1.2's cells.
-- No mutant of the new logic is in the sample, so ten hand-made ones were run: nine are caught, and
-  the tenth only drops the old reset term of the counter clock gate's enable, which the counters'
-  asynchronous reset makes invisible at the ports. Survivors 99 and 110 are argued equivalent at the
-  ports (99 by a proof that is not part of the repository, 110 by argument only).
-- CTRL bit 2 and the seven used spares are not reached by scan (doc/integration.rst).
 
 ## Tools
 
@@ -146,27 +152,20 @@ $PDK_ROOT. The ORFS platform files in $FLOW_HOME are read in place for the cell 
     make final                # final database, netlists, SDC, SPEF scaled to each corner, the GDS
     make views                # Liberty views, one corner a session
     make handoff              # hand-off views in build/handoff, each read back, listed in MANIFEST.txt
-    make counter-hold-src     # the counter-hold patch applied to a copy of the sources (build/counter_hold/src)
-    make counter-hold-synth   # that copy synthesized alone, for equivalence
-    make counter-hold         # release 1.2's database, checked by its hashes, then the metal-only ECO
-    make signoff              # everything from a clean checkout: the ECO's sign-off and the own checks on it
-    make signoff-base         # release 1.2's sign-off configuration on its own database
-    make handoff FINAL=build/counter_hold/final   # hand-off views of the ECO's database
+    make signoff              # everything from a clean checkout: the flow, the signoff command and the own checks
     make scan-sim             # shift through every scan chain of the placed database
     signoff run signoff/ble_capture.toml --only lock,design,bench,mutants,coverage
 
-`make test` is the test command that CI calls. `.ci/run` also applies the counter-hold patch and runs
-the unit benches, the four-state check and `signoff run signoff/counter_hold.toml --only
-lock,design,bench,mutants,coverage` on the patched sources, then the flow through global placement
-of release 1.2's sources, the early sign-off on the placed database, the floorplan and scan
-check and the shift simulation. `make signoff` runs outside CI: it rebuilds every stage to the GDS at
-14 threads (release 1.2 was built at 14, and the stage stamps carry the count), applies the ECO,
-runs `signoff run signoff/counter_hold.toml` in both modes and then tests/own_checks.sh on the ECO's
-database and the patched sources (the four-state
-check, the two 12-cycle unit benches, the long-life view in the constraints, the floorplan and scan
-check, the placed cell density, the scan shift simulation, the clock-layer check and skew and
-insertion delay), and prints a summary. Make `build/` a link to a scratch folder first if the
-checkout should stay small.
+`make test` is the test command that CI calls. `.ci/run` also runs `signoff run
+signoff/ble_capture.toml --only lock,design,bench,mutants,coverage`, the flow through global
+placement, the early sign-off on the placed database, the floorplan and scan check and the shift
+simulation. `make signoff` runs outside CI: it rebuilds every stage to the GDS at 14 threads (the
+stage stamps carry the count, so a build repeats only at the same count), writes the Liberty views,
+runs `signoff run signoff/ble_capture.toml` in both modes and then tests/own_checks.sh (the
+four-state check, the two 12-cycle unit benches, the long-life view in the constraints, the
+floorplan and scan check, the placed cell density, the scan shift simulation, the clock-layer check
+and skew and insertion delay), and prints a summary. Make `build/` a link to a scratch folder first
+if the checkout should stay small.
 
 The design is flat, so the timing that `signoff` reports is its flat timing.
 
@@ -177,7 +176,8 @@ The design is flat, so the timing that `signoff` reports is its flat timing.
 | 1.0 | ea94990 | release-3 (runs/release-3.rst), 2026-12-21 | SIGNOFF PASS, 30 passed | placed_density FAIL (147 squares) | no |
 | 1.1 | 1e4ce2c | release-6 (runs/release-6.rst), 2026-12-22 | SIGNOFF PASS, 30 passed | placed_density FAIL (133 squares) | no |
 | 1.2 | 370f93a | release-7 (runs/release-7.rst), 2026-12-23 | SIGNOFF PASS, 30 passed | placed_density FAIL (111 squares) | no |
-| 1.3 | not released | candidate-2 only (runs/eco-counter-hold.rst) | SIGNOFF FAIL, 30 passed (record) | placed_density FAIL (111 squares) | no |
+| 1.3 | not released (ECO at 3829456) | candidate-2 only (runs/eco-counter-hold.rst) | SIGNOFF FAIL, 30 passed (record) | placed_density FAIL (111 squares) | no |
+| 1.4 | 2bda644, not released | release-9 (runs/release-9.rst), 2026-12-24 | SIGNOFF FAIL, 28 passed (rtl, drc) | placed_density FAIL (115 squares) | no |
 
 Release 1.0 is commit ea94990. `make signoff` ran once from a clean clone of it, with an empty HOME
 and the default of 8 threads, as run release-3 (runs/release-3.rst), from 18:02 UTC on 2026-12-21:
@@ -205,6 +205,38 @@ its build with `make -o build/final/ble_capture.gds handoff HANDOFF_RUN=release-
 read back. Commits after 370f93a add only the records and documents of release-7.
 `signoff run signoff/ble_capture.toml --release` was not run, because items are open: the block is
 **not signed off**. Release 1.1 stays buildable at 1e4ce2c.
+
+Release 1.4 was built as commit 2bda644 and is not released. `make signoff` ran once from a clean clone of it beside the locked
+limits, with an empty HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, as run release-9
+(runs/release-9.rst), from 02:09:43 UTC on 2026-12-24: the flow reached the final database at 03:17, the signoff command ran from about 03:24 to 04:48 (its DRC decks took 4,939 s) and gave SIGNOFF FAIL, 28 passed, failed rtl and drc. The own checks gave seven PASS and placed_density FAIL, so `make signoff` ended at 04:48:38 with an error, after 2 h 39 min in all. The first attempt, run release-8 of
+4953e8b, stopped in the route stage on a leaf clock buffer that the tree stage had left without
+loads, which 2bda644 mends (runs/release-8.rst). The record and the hand-off views were made from a hard-linked copy of its build, and every view read back. `--release` was not run. Commits after 2bda644 add only records and documents.
+
+Release 1.3 (counter hold as a metal-only ECO on release 1.2's layout) was never released. Its
+scripts, patch and sign-off configuration run at commit 3829456 (runs/eco-counter-hold.rst).
+
+Between 1.2 and 1.4:
+
+- Function: the CSA #1 event counter wraps at 65,527, the demodulator removes the carrier offset
+  (strong window 35 steps, preamble check of the last five bits, weak band -12 to +11), a ring drop
+  counts only if the ring is still up a cycle later, and CTRL bit 2 (counter_hold) is in the RTL.
+- Layout: one new run of the same flow, outline, floorplan, constraints and settings at 14 threads.
+  Every cell is placed again, and all 78 spare groups are unused. The tree stage removes a leaf
+  driver left without loads.
+
+| Figure (sign-off unless named) | 1.2 (release-7) | 1.4 (release-9) |
+| --- | --- | --- |
+| synthesized cells with the macros (synth_cells) | 63,039 | 63,255 |
+| cell_area_um2 (spares included) | 1,578,169 | 1,589,971 |
+| power_mw (sustained workload, typical) | 106.34 | 106.65 |
+| func setup slow / typical / fast, ns | +0.1585 / +1.9144 / +2.5694 | +0.1764 / +1.9773 / +2.6126 |
+| func hold slow / typical / fast, ns | +0.1024 / +0.0611 / +0.0218 | +0.0958 / +0.0489 / +0.0181 |
+| shift setup slow, hold fast, ns | +17.403, +0.0217 | +17.513, +0.0181 |
+| clock-pin slew at typical after the ECO | 59.8 ps | 105.9 ps |
+| core_clk skew slow / fast (own check) | 0.323 / 0.137 ns | 0.341 / 0.138 ns |
+| core_clk latest insertion slow / fast (own check) | 2.571 / 1.162 ns | 2.609 / 1.157 ns |
+| static IR drop, VSS | 0.17% | 0.17% |
+| placed density, squares over 90% | 111 | 115 |
 
 Between 1.1 and 1.2 (runs/power-1.rst, runs/spares-1.rst):
 
