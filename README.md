@@ -46,8 +46,10 @@ patch and sign-off configuration stay in eco/counter_hold, outside the build and
 commit 3829456 (`make counter-hold` and `make signoff` there). The changed plan was reviewed again
 (doc/design_review.rst, findings R1 to R6).
 
-runs/signoff.csv holds the figures of release 1.2's run release-7 (rows ble_capture) and of the
-ECO's candidate-2 (rows counter_hold). runs/signoff.csv was then written (`--record`) from the release-9 build itself, replacing release-7's ble_capture rows; the release run's own record check passed 16 of 16 against release-7's rows. Figures are from run release-9 of commit 2bda644
+runs/signoff.csv holds the figures of run release-9 (rows ble_capture), written (`--record`) from
+its build, and of the ECO's candidate-2 (rows counter_hold). The release run's own record check
+passed 16 of 16 against release-7's rows, which these replaced. Figures are from run release-9 of
+commit 2bda644
 unless a row names another run.
 
 | Target | Specification | Measured | Run, commit |
