@@ -736,18 +736,18 @@ module demod #(
     end
   end
 
-  // A completed byte leaves at the merge and gets its marker back at the write register, so
-  // the merge may move up to the last stage.
-  logic byte_written [MERGE_STAGE:LAST];
+  // A completed byte leaves at the merge and gets its marker back at the write register. The
+  // delay starts from pk_byte_valid, which is the flag of the merge stage.
+  logic byte_written [MERGE_STAGE+1:LAST];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = MERGE_STAGE; stage <= LAST; stage++) begin
+      for (int stage = MERGE_STAGE + 1; stage <= LAST; stage++) begin
         byte_written[stage] <= 1'b0;
       end
     end else begin
-      byte_written[MERGE_STAGE] <= byte_stage[RESPONSE_STAGE];
-      for (int stage = MERGE_STAGE + 1; stage <= LAST; stage++) begin
+      byte_written[MERGE_STAGE+1] <= pk_byte_valid;
+      for (int stage = MERGE_STAGE + 2; stage <= LAST; stage++) begin
         byte_written[stage] <= byte_written[stage-1];
       end
     end

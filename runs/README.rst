@@ -776,3 +776,48 @@ that change do not compare.
      - 0
      - 1 (M2.b)
      - SIGNOFF FAIL, 28 passed (rtl, drc); 63,255 cells, 1,589,971 um2; 106.65 mW; placed density 115 squares (runs/release-9.rst)
+   * - rtl-1a
+     - 2bda644
+     - global placement, then the rtl check
+     -
+     -
+     -
+     -
+     -
+     - 4 of 6 items, 944 registers and 388 macro inputs differ (runs/rtl-pairing-1.rst)
+   * - rtl-1b
+     - 1328c78
+     - global placement, then the rtl check
+     -
+     -
+     -
+     -
+     -
+     - rtl PASS 7 of 7 (runs/rtl-pairing-1.rst)
+   * - rtl-1c
+     - 2bda644, marker delay as a packed vector (not committed)
+     - global placement, then the rtl check
+     -
+     -
+     -
+     -
+     -
+     - 4 of 6 items, 816 registers differ (runs/rtl-pairing-1.rst)
+   * - rtl-1d
+     - 2bda644, marker delay from pk_byte_valid (not committed)
+     - global placement, then the rtl check
+     -
+     -
+     -
+     -
+     -
+     - rtl 7 of 7 items (runs/rtl-pairing-1.rst)
+   * - rtl-1e
+     - the commit that follows 0b6384c (marker delay from pk_byte_valid)
+     - global placement, then the rtl check
+     -
+     -
+     -
+     -
+     -
+     - rtl 7 of 7 items (runs/rtl-pairing-1.rst)
