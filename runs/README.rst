@@ -813,7 +813,7 @@ that change do not compare.
      -
      - rtl 7 of 7 items (runs/rtl-pairing-1.rst)
    * - rtl-1e
-     - the commit that follows 0b6384c (marker delay from pk_byte_valid)
+     - 96fd46e (marker delay from pk_byte_valid)
      - global placement, then the rtl check
      -
      -
