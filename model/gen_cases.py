@@ -179,6 +179,70 @@ def case_offsets():
     return case
 
 
+# Centre-frequency errors up to the 150 kHz that the Bluetooth Core Specification, Vol 6,
+# Part A, section 3.1 allows a transmitter
+CARRIER_OFFSETS_KHZ = [150, 40, 100, 75]
+CARRIER_LINK_CHANNELS = [0, 17, 36]
+CARRIER_AMPLITUDE = 40.0
+CARRIER_NOISE = 1.0          # LSB rms in I and in Q at the sample port
+CARRIER_GAP = 6 * US         # from one packet's last bit to the next one's first, ramps included
+
+
+def case_carrier_offset():
+    case = Case("carrier_offset", 83)
+    case.flags |= FLAG_LINKS
+    case.amplitude = CARRIER_AMPLITUDE
+    case.snr_db = 20 * np.log10(CARRIER_AMPLITUDE * np.sqrt(ble.SAMPLE_RATE / 2e6 / 2) / CARRIER_NOISE)
+    used_sets = set()
+    links = []
+    for channel in CARRIER_LINK_CHANNELS:
+        link = case.new_link(channel, csa2=channel % 2, avoid_sets=used_sets)
+        used_sets.add(link_table.set_index(link.access_address))
+        links.append(link)
+    case.links = links
+
+    # Pairs of packets on one channel, the second with the opposite offset, so that it starts
+    # under the estimate that the first one left
+    time = 20 * US
+    for pair in range(3):
+        for magnitude in CARRIER_OFFSETS_KHZ:
+            for kind in ("link", "adv"):
+                sign = 1 if (pair + (kind == "adv")) % 2 == 0 else -1
+                channel = links[pair].channel if kind == "link" else 37 + pair
+                for offset_khz in (sign * magnitude, -sign * magnitude):
+                    name = f"{kind} ch{channel} {offset_khz:+d} kHz"
+                    if kind == "link":
+                        length = 40 if magnitude == 150 and pair == 2 else 10
+                        pdu = ble.data_pdu(case.random_bytes(length - 2), sn=len(case.packets) & 1)
+                        packet = case.add_data(time, links[pair], channel, pdu, name)
+                    else:
+                        packet = case.add_adv(time, channel, ble.adv_ind(case.device_address()), name)
+                    packet.carrier_offset = offset_khz * 1e3
+                    time = packet.end + CARRIER_GAP
+    case.total = time + 14 * US
+
+    sequence = "; ".join(
+        f"channel {channel}: " + ", ".join(f"{packet.carrier_offset / 1e3:+g}"
+                                           for packet in case.packets if packet.channel == channel)
+        for channel in CARRIER_LINK_CHANNELS + [37, 38, 39])
+    case.notes.append(
+        "48 packets, one at a time, each with a constant centre-frequency error of +-40, +-75, +-100 "
+        "or +-150 kHz (GFSK, BT 0.5, modulation index 0.5). Every offset has three link packets, one "
+        f"on the channel of each installed link ({', '.join(str(channel) for channel in CARRIER_LINK_CHANNELS)}, "
+        "each its link's channel of event e, so every one hits with hop_ok = 1 and no link advances), "
+        "and three ADV_IND, one on each of channels 37, 38 and 39. The link PDUs have 10 bytes, except "
+        "the two of the +-150 kHz pair on channel 36, which have 40. "
+        f"Each packet's first bit comes {CARRIER_GAP // US} us after the previous packet's last bit, "
+        "so the carrier ramps of 2 us leave 2 us of noise alone between them. The packets come in "
+        "pairs on one channel whose second packet has the opposite offset and starts under the "
+        "estimate that the first one left. The offsets in kHz per channel, in order, are "
+        f"{sequence}. Every packet must leave one record with a good CRC. "
+        f"The amplitude is set to {CARRIER_AMPLITUDE:g} LSB and the noise to "
+        f"{CARRIER_NOISE:g} LSB rms in I and in Q at the sample port, so the SNR below follows "
+        "from these two figures.")
+    return case
+
+
 LEARN_AA_IDENTIFIER = 0x305F
 LEARN_HOP = 7
 
@@ -1084,6 +1148,7 @@ def case_address_in_payload():
 BUILDERS = {
     "sustained": case_sustained,
     "offsets": case_offsets,
+    "carrier_offset": case_carrier_offset,
     "learn_csa1": lambda: case_learn(0),
     "learn_csa2": lambda: case_learn(1),
     "learn_remap": case_learn_remap,
@@ -1233,7 +1298,7 @@ def write_case(case, outcome, scale, sigma, words, root=CASES):
         amplitude = f"The packets have amplitudes {', '.join(f'{level:g}' for level in levels)}"
         reference = "the power of the weakest packet"
     text.append(f"Samples: {len(words)} ({len(words) / 80:.1f} us). {amplitude} (LSB, complex envelope), "
-                f"over white noise of {sigma:.2f} LSB rms in I and in Q, which is {case.snr_db:g} dB below "
+                f"over white noise of {sigma:.2f} LSB rms in I and in Q, which is {case.snr_db:.3g} dB below "
                 f"{reference} in one 2 MHz channel. No sample exceeds {PEAK_TARGET} in magnitude.")
     text.append(f"Records: {len(outcome.records)} in {len(flat)} words. "
                 f"Packets on air: {len(case.packets)}, dropped {len(outcome.dropped)}, "

@@ -44,6 +44,7 @@ class Packet:
     tone_from: int = 0         # symbol from which a steady tone replaces the bits, 0 for none
     tone_level: float = 0.0    # its frequency in units of the deviation
     whitening_channel: int = None      # another channel's air bits, for a copy of its packet
+    carrier_offset: float = 0.0        # transmitter centre-frequency error in Hz
 
     def bits(self):
         whitening = self.channel if self.whitening_channel is None else self.whitening_channel
@@ -85,7 +86,8 @@ def compose(packets, total_samples):
         if first < 0 or last > total_samples:
             raise ValueError(f"packet {packet.name} does not fit in the capture")
         time = np.arange(first, last)
-        carrier = np.exp(2j * np.pi * offset_hz(packet.channel) * time / ble.SAMPLE_RATE)
+        frequency = offset_hz(packet.channel) + packet.carrier_offset
+        carrier = np.exp(2j * np.pi * frequency * time / ble.SAMPLE_RATE)
         band[first:last] += packet.amplitude * np.exp(1j * packet.phase) * wave * carrier
     return band
 

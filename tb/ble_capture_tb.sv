@@ -728,8 +728,8 @@ module ble_capture_tb;
     return 32'h0;
   endfunction
 
-  // Quarter-symbol timing offsets, weak packets inside a near full-scale one, and a tone just
-  // short of half a turn per symbol that must decode as ones
+  // Quarter-symbol timing offsets, weak packets inside a near full-scale one, a tone just
+  // short of half a turn per symbol that must decode as ones, and carrier offsets up to 150 kHz
   task automatic run_offsets();
     reset_all();
     play_case("offsets", 35);
@@ -739,6 +739,9 @@ module ble_capture_tb;
 
     reset_all();
     play_case("tone_tail", 100);
+
+    reset_all();
+    play_case("carrier_offset", 70);
   endtask
 
   // Detection rules of the demodulator: begin

@@ -88,6 +88,15 @@ class RadioChannels(unittest.TestCase):
         self.assertEqual(rf.dft_bin(17), 0)
         self.assertEqual(rf.offset_hz(37), -38e6)
 
+    def test_carrier_offset_turns_the_packet(self):
+        packet = rf.Packet(400, 5, 0x50654AD3, ble.data_pdu(bytes(4)), 0, 1.0)
+        centred = rf.compose([packet], 10000)
+        packet.carrier_offset = -150e3
+        shifted = rf.compose([packet], 10000)
+        time = np.arange(10000)
+        turn = np.exp(2j * np.pi * -150e3 * time / ble.SAMPLE_RATE)
+        self.assertTrue(np.allclose(shifted, centred * turn))
+
 
 def band_with(packets, total, noise=1.0, seed=5):
     generator = np.random.default_rng(seed)
@@ -120,6 +129,13 @@ class Receiver(unittest.TestCase):
         detections = self.decode(in_phase, quadrature)
         self.assertEqual(len(detections), 1)
         self.assertFalse(detections[0].crc_ok)
+
+    def test_packets_off_centre_decode(self):
+        for carrier_offset in (150e3, -150e3):
+            self.packet.carrier_offset = carrier_offset
+            in_phase, quadrature = band_with([self.packet], 400 * 80, noise=0.5)
+            detections = self.decode(in_phase, quadrature)
+            self.assertEqual([detection.crc_ok for detection in detections], [True])
 
     def test_clipping_is_refused(self):
         self.packet.amplitude = 200.0
@@ -360,7 +376,7 @@ class RecordsAndBuffer(unittest.TestCase):
 
 class CommittedVectors(unittest.TestCase):
     def test_vectors_are_up_to_date(self):
-        cases = ["offsets", "learn_csa1", "learn_csa2", "full_set", "missed_events", "learn_remap", "ready_stall",
+        cases = ["offsets", "carrier_offset", "learn_csa1", "learn_csa2", "full_set", "missed_events", "learn_remap", "ready_stall",
                  "insert_hit", "parity_window", "near_far", "tone_tail", "strong_copy", "address_in_payload",
                  "reset_burst", "single_connect", "counter_wrap"]
         with tempfile.TemporaryDirectory() as folder:
