@@ -186,6 +186,9 @@ CARRIER_LINK_CHANNELS = [0, 17, 36]
 CARRIER_AMPLITUDE = 40.0
 CARRIER_NOISE = 1.0          # LSB rms in I and in Q at the sample port
 CARRIER_GAP = 6 * US         # from one packet's last bit to the next one's first, ramps included
+# Link PDUs of 10 bytes and ADV_IND with AdvA alone keep the case short, because 48 packets one
+# at a time still take almost 7 ms of the top bench's simulation budget
+CARRIER_PAYLOAD = 8
 
 
 def case_carrier_offset():
@@ -212,8 +215,7 @@ def case_carrier_offset():
                 for offset_khz in (sign * magnitude, -sign * magnitude):
                     name = f"{kind} ch{channel} {offset_khz:+d} kHz"
                     if kind == "link":
-                        length = 40 if magnitude == 150 and pair == 2 else 10
-                        pdu = ble.data_pdu(case.random_bytes(length - 2), sn=len(case.packets) & 1)
+                        pdu = ble.data_pdu(case.random_bytes(CARRIER_PAYLOAD), sn=len(case.packets) & 1)
                         packet = case.add_data(time, links[pair], channel, pdu, name)
                     else:
                         packet = case.add_adv(time, channel, ble.adv_ind(case.device_address()), name)
@@ -230,8 +232,8 @@ def case_carrier_offset():
         "or +-150 kHz (GFSK, BT 0.5, modulation index 0.5). Every offset has three link packets, one "
         f"on the channel of each installed link ({', '.join(str(channel) for channel in CARRIER_LINK_CHANNELS)}, "
         "each its link's channel of event e, so every one hits with hop_ok = 1 and no link advances), "
-        "and three ADV_IND, one on each of channels 37, 38 and 39. The link PDUs have 10 bytes, except "
-        "the two of the +-150 kHz pair on channel 36, which have 40. "
+        f"and three ADV_IND, one on each of channels 37, 38 and 39. The link PDUs have {CARRIER_PAYLOAD + 2} "
+        "bytes and the ADV_IND carry AdvA alone (8 bytes). "
         f"Each packet's first bit comes {CARRIER_GAP // US} us after the previous packet's last bit, "
         "so the carrier ramps of 2 us leave 2 us of noise alone between them. The packets come in "
         "pairs on one channel whose second packet has the opposite offset and starts under the "
