@@ -722,6 +722,15 @@ that change do not compare.
      -
      - not run
      - 63,265 cells, 1,938,528 um2 (-95); 200 packets at +-150 kHz after noise received at every seed, 140 lost over 40 seeds before; top-level bench 17 of 17 (runs/demod-offset-2.rst)
+   * - demod-offset-3
+     - 6d375d5 (case and bench of 792ea0d)
+     - top-level bench with the new carrier_offset case, on the demodulator of 370f93a and on the current one
+     -
+     -
+     -
+     -
+     -
+     - 48 packets at +-40 to +-150 kHz through the sample port: 36 lost before (every one from 75 kHz up), 0 after; the twelve runs at 39.83 ms simulated against 32.94 ms (runs/demod-offset-3.rst)
    * - ring-drop-1
      - 1c2c28d (tests of 0f562b6)
      - ring unit bench, skewed-synchronizer runs and top-level bench before and after the fix
