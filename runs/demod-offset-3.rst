@@ -104,14 +104,23 @@ The case holds 548,000 samples (6.85 ms). The offsets run goes from 2.36 to
 9.25 ms of simulated time, and the twelve runs from 32.94 to 39.83 ms. An
 earlier version of the case with a 40-byte pair at +-150 kHz took 7.33 ms,
 and we dropped that pair to save 0.48 ms. The runs took 31.2 s in all
-before the case. With it, the same command reported 39.2 s, 42 s, 47 s and
-52 s for the runs of the same build, because the host was shared, and the
-unchanged offsets run alone took 2.2 s and 4.6 s back to back. At the speed
-of the run before the case the twelve runs would take about 38 s of the
-40 s budget, so the budget is nearly spent.
+before the case. With it, the same command reported 39.2 s, 42 s, 47 s,
+52 s and 54 s for the runs of the same build, because the host was shared,
+and the unchanged offsets run alone took 2.2 s and 4.6 s back to back. We
+then ran the twelve runs one at a time, each on the build before the case
+and at once on the build with it. They took 41.0 s and 47.4 s in all, and
+the offsets run 2.6 s and 10.8 s. At the speed of the first run before the
+case (31.2 s) the twelve runs would take about 37 s of the 40 s budget, so
+the budget is nearly spent.
 
 make test passes (model tests, unit benches, four-state check, skewed
-synchronizers). The model tests gain a check that the offset turns a
+synchronizers). ``signoff run signoff/ble_capture.toml --only
+mutants,coverage -j 4`` on 792ea0d passes both: coverage 97.13 % of lines
+and 94.73 % of branches, mutants 28 of 30 caught and 16 of 20 in control
+logic, in 806 s. Of the six survivors (3, 8, 99, 104, 109 and 111) only 109
+is in the demodulator (the negative half of the weak band stuck at 0). It
+also passes the new case, which we expected at 45 dB, since
+runs/mutants-12.rst found it visible at the ports only near sensitivity. The model tests gain a check that the offset turns a
 composed packet by exactly exp(2 pi j f t), seen to fail with the sign
 flipped and with the offset left out, and a decode of one packet at +150
 and at -150 kHz.
