@@ -62,7 +62,7 @@ unless a row names another run.
 | Power on the sustained workload | no limit since release 1.2's 125.0 mW | **106.65 mW** at typical: registers 52.14, clock network 28.52, other logic 13.67, macros 12.33 mW | release-9, 2bda644 |
 | Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-9, 2bda644 |
 | Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | release-9 own checks (unit_12_cycle), 2bda644 |
-| Carrier offset and drift | the Core Specification's transmitter (150 kHz off, 50 kHz drift) | packets at +-40, +-75, +-100 and +-150 kHz and a 251-byte packet drifting 50 kHz at 400 Hz/us received with a good CRC (tb/unit/demod_tb.sv); 4 of 200 lost at 20 dB, 23 at 17 dB | runs/demod-offset-2.rst, 6d375d5 |
+| Carrier offset and drift | the Core Specification's transmitter (150 kHz off, 50 kHz drift) | top level: 48 packets at +-40, +-75, +-100 and +-150 kHz through the sample port, all recorded with a good CRC (carrier_offset case, 45 dB); unit bench: also a 251-byte packet drifting 50 kHz at 400 Hz/us (tb/unit/demod_tb.sv); 4 of 200 lost at 20 dB, 23 at 17 dB | runs/demod-offset-2.rst, runs/demod-offset-3.rst |
 | Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,255 cells with the 10 macros after synthesis (sign-off's synth_cells); size check PASS | release-9, 2bda644 |
 | Cell area | release 1.2's 1,578,169 um2, spares included | **1,589,971 um2** (sign-off's cell_area_um2) | release-9, 2bda644 |
 | Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.3% | release-9, 2bda644 |
@@ -99,10 +99,13 @@ Open, with the best figure and its cause (signoff/pending lists the first two):
   match on noise hits a stored address about every 210 s, commits a record with a bad CRC and
   resets the link's age; about 1 in 18 such hits also advances or resyncs the link. A six-bit
   preamble check or a 36-step window each lost a test packet (runs/demod-offset-2.rst).
-- The carrier-offset packets run in the demodulator's unit bench only. The top-level bench, whose
-  twelve runs take about 26 s of the 40 s allowed, has no carrier offset in its signal model, and
-  its CSA #1 wrap case sends packets every 110 us instead of every 1.25 ms (the unit bench sends
-  them at the nominal times).
+- Drift within a packet is tested only in the demodulator's unit bench. The top-level
+  carrier_offset case has constant offsets, one noise draw and 45 dB, so it says nothing about
+  sensitivity off centre. With it the signoff command's sum of the twelve top-level runs rose from
+  31 s to between 39 and 54 s, depending on the host's load, against the 40 s that the command asks
+  for (it prints a note, not a failure).
+  The CSA #1 wrap case of the top bench sends packets every 110 us instead of every 1.25 ms (the
+  unit bench sends them at the nominal times).
 - A frame discarded in the last core cycles before a ring reset can go uncounted in RING_DROP, and
   the drop confirmation widens that window by one core cycle (7 ns).
 - The demodulator's pass has no latency margin: with a lookup latency of 8 or 9 instead of 7 a copy
