@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something is listed here, failed ones too. Each has a
 short record beside this file. signoff.csv holds, under ble_capture, the
-figures of run release-9 (commit 2bda644, built at 14 threads), and under
+figures of run release-10 (commit 96fd46e, built at 14 threads), and under
 counter_hold those of run candidate-2 of the ECO, each written by ``signoff run --only
 bench,size,placement,routing,power,slack,exceptions,constrained --record``
 on that build. Timing is at the
@@ -830,3 +830,12 @@ that change do not compare.
      -
      -
      - rtl 7 of 7 items (runs/rtl-pairing-1.rst)
+   * - release-10
+     - 96fd46e
+     - sign-off (make signoff from a clean clone)
+     - +0.110
+     - 0.0
+     - +0.054
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 passed; 63,198 cells, 1,591,644 um2; 106.85 mW; placed density 134 squares (runs/release-10.rst)

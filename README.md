@@ -10,7 +10,7 @@ table from CONNECT_IND PDUs, and matched packets leave at the east end as timest
 32-bit valid/ready stream. Configuration and counters are reached over a daisy-chained register
 ring. The block is a 5:1 strip, 4,322.88 x 876.96 um, with five SRAM macros in each of its two rows.
 
-![Routed block, run release-9: macros grey, cells coloured by unit (west units blue, pfb_filter and dft40 green, demod orange, link_matcher red, conn_learner purple, record_builder brown), spare cells magenta, the core_clk trunk black](runs/release-9-units.png)
+![Routed block, run release-10: macros grey, cells coloured by unit (west units blue, pfb_filter and dft40 green, demod orange, link_matcher red, conn_learner purple, record_builder brown), spare cells magenta, the core_clk trunk black](runs/release-10-units.png)
 
 The specification is in doc/plan.rst (the design, memories bit by bit, clocking, floorplan and the
 derived budgets) and doc/interface.rst (ports, ring frames, registers, records and the outcome
@@ -19,11 +19,12 @@ block, and doc/design_review.rst keeps the reviews of the plan and of its change
 
 ## Status
 
-**Not signed off.** Release 1.4 was built as commit 2bda644, and its `make signoff` from a clean clone, run
-release-9 (runs/release-9.rst), gave **SIGNOFF FAIL, 28 passed; failed: rtl, drc** from the signoff command. The rtl check and one Metal2 spacing marker of the DRC decks fail, and the own placed-density check still fails, as listed below, so release 1.4 is **not released** and the block is not signed off.
-Release 1.2 (commit 370f93a, run release-7) is the latest release, and it, 1.1 (commit 1e4ce2c, run
-release-6) and 1.0 (commit ea94990, run release-3) passed the signoff command. Release 1.3 was
-never released. The table below gives release-9's figures.
+**Not signed off.** Release 1.4 is commit 96fd46e. Its `make signoff` from a clean clone, run
+release-10 (runs/release-10.rst), gave **SIGNOFF PASS, 30 passed** from the signoff command, but the
+own placed-density check still fails, as listed below, so the block is not signed off. Releases 1.2
+(commit 370f93a, run release-7), 1.1 (commit 1e4ce2c, run release-6) and 1.0 (commit ea94990, run
+release-3) passed the signoff command with the same own check failing. Release 1.3 was never
+released. The table below gives release-10's figures.
 
 Release 1.4 mends three faults that were seen at the ports, and lays the block out again with them
 in one new run of the same flow, outline, floorplan and constraints:
@@ -46,49 +47,39 @@ patch and sign-off configuration stay in eco/counter_hold, outside the build and
 commit 3829456 (`make counter-hold` and `make signoff` there). The changed plan was reviewed again
 (doc/design_review.rst, findings R1 to R6).
 
-runs/signoff.csv holds the figures of run release-9 (rows ble_capture), written (`--record`) from
+runs/signoff.csv holds the figures of run release-10 (rows ble_capture), written (`--record`) from
 its build, and of the ECO's candidate-2 (rows counter_hold). The release run's own record check
-passed 16 of 16 against release-7's rows, which these replaced. Figures are from run release-9 of
-commit 2bda644
-unless a row names another run.
+passed 16 of 16 against release-9's rows, which these replaced. Figures are from run release-10 of
+commit 96fd46e unless a row names another run.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.1764 / +1.9773 / +2.6126 ns (slow with maximum RC, typical, fast); 0.143 ns aimed at | release-9, 2bda644 |
-| Hold, slow and fast | uncertainty 0.05 ns | func +0.0958 / +0.0489 / +0.0181 ns and shift +0.0958 / +0.0489 / +0.0181 ns (slow, typical, fast) | release-9, 2bda644 |
-| Scan shift | 25 MHz | shift setup +17.513 ns at slow; all 8 chains shift 3,358 cycles without a wrong bit (tests/scan/run.sh on the final database) | release-9, 2bda644 |
-| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.341 ns at slow and 0.138 ns at fast; insertion delay 2.609 ns at slow (latest register, mean 2.436 ns), 1.157 ns at fast (flow/report_clock_skew.py with sign-off's parasitics, with the planned SRAM lead added to every macro clock pin) | release-9, 2bda644 |
-| Clock-pin slew | 0.35 ns at slow; sign-off holds 150 ps at typical | worst 105.9 ps at typical (150.0 ps on the placement estimate after the tree), u_dft.g_column[0].value_im[4][7] after the ECO; clocks check 22 of 22 | release-9, 2bda644 |
-| Power on the sustained workload | no limit since release 1.2's 125.0 mW | **106.65 mW** at typical: registers 52.14, clock network 28.52, other logic 13.67, macros 12.33 mW | release-9, 2bda644 |
-| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-9, 2bda644 |
-| Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | release-9 own checks (unit_12_cycle), 2bda644 |
+| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.1096 / +1.7175 / +2.4258 ns (slow with maximum RC, typical, fast); 0.143 ns aimed at | release-10, 96fd46e |
+| Hold, slow and fast | uncertainty 0.05 ns | func +0.1937 / +0.1073 / +0.0538 ns and shift +0.1937 / +0.1073 / +0.0538 ns (slow, typical, fast) | release-10, 96fd46e |
+| Scan shift | 25 MHz | shift setup +17.518 ns at slow; all 8 chains shift 3,358 cycles without a wrong bit (tests/scan/run.sh on the final database) | release-10, 96fd46e |
+| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.292 ns at slow and 0.108 ns at fast; insertion delay 2.592 ns at slow (latest register, mean 2.444 ns), 1.151 ns at fast (flow/report_clock_skew.py with sign-off's parasitics, with the planned SRAM lead added to every macro clock pin) | release-10, 96fd46e |
+| Clock-pin slew | 0.35 ns at slow; sign-off holds 150 ps at typical | worst 86.2 ps at typical (99.6 ps on the placement estimate after the tree), u_dft.g_column[0].value_im[4][15] after the ECO; clocks check 22 of 22 | release-10, 96fd46e |
+| Power on the sustained workload | no limit since release 1.2's 125.0 mW | **106.85 mW** at typical: registers 52.11, clock network 28.86, other logic 13.55, macros 12.33 mW | release-10, 96fd46e |
+| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-10, 96fd46e |
+| Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | release-10 own checks (unit_12_cycle), 96fd46e |
 | Carrier offset and drift | the Core Specification's transmitter (150 kHz off, 50 kHz drift) | top level: 48 packets at +-40, +-75, +-100 and +-150 kHz through the sample port, all recorded with a good CRC (carrier_offset case, 45 dB); unit bench: also a 251-byte packet drifting 50 kHz at 400 Hz/us (tb/unit/demod_tb.sv); 4 of 200 lost at 20 dB, 23 at 17 dB | runs/demod-offset-2.rst, runs/demod-offset-3.rst |
-| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,255 cells with the 10 macros after synthesis (sign-off's synth_cells); size check PASS | release-9, 2bda644 |
-| Cell area | release 1.2's 1,578,169 um2, spares included | **1,589,971 um2** (sign-off's cell_area_um2) | release-9, 2bda644 |
-| Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.3% | release-9, 2bda644 |
-| Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew, load or fanout limit (electrical, 19 of 19) | release-9, 2bda644 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes (6 of 6); every non-leaf clock net on Metal4 and Metal5 under the double-width rule (own check) | release-9, 2bda644 |
-| Antenna ratio | the PDK's rules | no net over the ratio (antenna check PASS) | release-9, 2bda644 |
-| DRC, LVS | no violation | DRC: 3 of 4 decks clean, 1 Metal2 space or notch marker (M2.b) at x 313.44 um, y 483.17 um; LVS clean (12 of 12) | release-9, 2bda644 |
-| Static IR drop | 3% per rail | 0.10% (1.16 mV) on VDD and 0.17% (2.04 mV) on VSS at 106.65 mW, fed at the 517 crossings of the chip's TopMetal2 straps (ir, 2 of 2) | release-9, 2bda644 |
-| Coverage | 90% of lines and branches | 97.1% of lines, 94.7% of branches | release-9, 2bda644 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | release-9, 2bda644 |
-| Placed density (own check) | no 20 um square over 90% | **115 squares over 90%, worst 100% at x 1,760 um, y 180 um** (release 1.2: 111) | release-9, 2bda644 |
+| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,198 cells with the 10 macros after synthesis (sign-off's synth_cells); size check PASS | release-10, 96fd46e |
+| Cell area | release 1.2's 1,578,169 um2, spares included | **1,591,644 um2** (sign-off's cell_area_um2) | release-10, 96fd46e |
+| Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.3% | release-10, 96fd46e |
+| Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew, load or fanout limit (electrical, 19 of 19) | release-10, 96fd46e |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes (6 of 6); every non-leaf clock net on Metal4 and Metal5 under the double-width rule (own check) | release-10, 96fd46e |
+| Antenna ratio | the PDK's rules | no net over the ratio (antenna check PASS) | release-10, 96fd46e |
+| DRC, LVS | no violation | DRC clean (drc, 3 of 3); LVS clean (12 of 12) | release-10, 96fd46e |
+| Static IR drop | 3% per rail | 0.10% (1.17 mV) on VDD and 0.16% (1.88 mV) on VSS at 106.85 mW, fed at the 517 crossings of the chip's TopMetal2 straps (ir, 2 of 2) | release-10, 96fd46e |
+| Coverage | 90% of lines and branches | 97.1% of lines, 94.7% of branches | release-10, 96fd46e |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | release-10, 96fd46e |
+| Placed density (own check) | no 20 um square over 90% | **134 squares over 90%, worst 99.4% at x 1,800 um, y 180 um** (release-9: 115, release 1.2: 111) | release-10, 96fd46e |
 
-Open, with the best figure and its cause (signoff/pending lists the first two):
+Open, with the best figure and its cause (signoff/pending lists the first):
 
-- The signoff command's rtl check fails on release-9: 944 of 13,507 registers' next states and 388
-  macro inputs differ from the RTL, first the byte field of the channel-state write data, and 455
-  RTL registers (mostly merged write-mask bits) are left without a partner. It repeats when the
-  check runs alone on the same build. Candidate-3, one commit before the demodulator's review fixes,
-  passed it 7 of 7, and only rtl/demod.sv changed in between, yet points in units that did not change
-  differ as well. equiv and gatesim pass on release-9. The cause has not been found
-  (runs/release-9.rst).
-- The DRC decks find one Metal2 space or notch marker (M2.b) at x 313.44 um, y 483.17 um in the
-  delay-line stretch, where the router and the ECO's checks reported none. It has not been looked at
-  yet.
-- Placed density: 115 squares of 20 um over 90% in the placed release-9. Rows of scan flip-flops along the macro halos in the front stretch
-  set it (release-7: 111, release-6: 133, release-3: 147). Four attempts are recorded in
+- Placed density: 134 squares of 20 um over 90% in the placed release-10. Rows of scan flip-flops
+  along the macro halos in the front stretch set it (release-9: 115, release-7: 111, release-6: 133,
+  release-3: 147). Four attempts are recorded in
   runs/density-1.rst and runs/density-2.rst. Padded legalization reached 33 squares but made setup
   at global routing worse in both pairs of runs, so it is off. No new attempt was made in release
   1.4.
@@ -119,8 +110,9 @@ Open, with the best figure and its cause (signoff/pending lists the first two):
 - The block is about twice the requirements' estimate of 32,000 cells; the specification's planned
   size is the measured 62,847 (runs/synth-1.rst).
 
-Closed in release-9 (1.4): the CSA #1 event-counter wrap, packets from transmitters up to 150 kHz
-off their centre frequency, the RING_DROP count of an idle ring reset, and counter_hold in the RTL.
+Closed in release-10 (1.4): the CSA #1 event-counter wrap, packets from transmitters up to 150 kHz
+off their centre frequency, the RING_DROP count of an idle ring reset, counter_hold in the RTL, and
+the rtl check and the Metal2 notch that failed release-9 (runs/rtl-pairing-1.rst).
 Closed in release-7 (1.2): power at or under 125 mW (106.3 mW), spare cells for metal-only ECOs
 (inventory in doc/integration.rst), and RTL frozen again at 1efbdf8 with the new clock gates.
 
@@ -182,7 +174,7 @@ The design is flat, so the timing that `signoff` reports is its flat timing.
 | 1.1 | 1e4ce2c | release-6 (runs/release-6.rst), 2026-12-22 | SIGNOFF PASS, 30 passed | placed_density FAIL (133 squares) | no |
 | 1.2 | 370f93a | release-7 (runs/release-7.rst), 2026-12-23 | SIGNOFF PASS, 30 passed | placed_density FAIL (111 squares) | no |
 | 1.3 | not released (ECO at 3829456) | candidate-2 only (runs/eco-counter-hold.rst) | SIGNOFF FAIL, 30 passed (record) | placed_density FAIL (111 squares) | no |
-| 1.4 | 2bda644, not released | release-9 (runs/release-9.rst), 2026-12-24 | SIGNOFF FAIL, 28 passed (rtl, drc) | placed_density FAIL (115 squares) | no |
+| 1.4 | 96fd46e | release-10 (runs/release-10.rst), 2026-12-24 | SIGNOFF PASS, 30 passed | placed_density FAIL (134 squares) | no |
 
 Release 1.0 is commit ea94990. `make signoff` ran once from a clean clone of it, with an empty HOME
 and the default of 8 threads, as run release-3 (runs/release-3.rst), from 18:02 UTC on 2026-12-21:
@@ -211,11 +203,17 @@ read back. Commits after 370f93a add only the records and documents of release-7
 `signoff run signoff/ble_capture.toml --release` was not run, because items are open: the block is
 **not signed off**. Release 1.1 stays buildable at 1e4ce2c.
 
-Release 1.4 was built as commit 2bda644 and is not released. `make signoff` ran once from a clean clone of it beside the locked
-limits, with an empty HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, as run release-9
-(runs/release-9.rst), from 02:09:43 UTC on 2026-12-24: the flow reached the final database at 03:17, the signoff command ran from about 03:24 to 04:48 (its DRC decks took 4,939 s) and gave SIGNOFF FAIL, 28 passed, failed rtl and drc. The own checks gave seven PASS and placed_density FAIL, so `make signoff` ended at 04:48:38 with an error, after 2 h 39 min in all. The first attempt, run release-8 of
-4953e8b, stopped in the route stage on a leaf clock buffer that the tree stage had left without
-loads, which 2bda644 mends (runs/release-8.rst). The record and the hand-off views were made from a hard-linked copy of its build, and every view read back. `--release` was not run. Commits after 2bda644 add only records and documents.
+Release 1.4 is commit 96fd46e. `make signoff` ran once from a clean clone of it beside the locked
+limits, with an empty HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, as run release-10
+(runs/release-10.rst), from 05:39:10 UTC on 2026-12-24: the flow reached the final database at
+06:49, the signoff command ran from about 07:12 to 08:09 (its DRC decks took 4,348 s) and gave
+SIGNOFF PASS, 30 passed. The own checks gave seven PASS and placed_density FAIL, so `make signoff`
+ended at 08:09:24 with an error, after 2 h 30 min in all. The record and the hand-off views were
+made from a hard-linked copy of its build, and every view read back. `--release` was not run,
+because an item is open. The earlier build of 1.4, commit 2bda644 (run release-9,
+runs/release-9.rst), failed the rtl check and one DRC rule and was not released. Commits after
+96fd46e add the top-level carrier_offset case (its gate-level runs on release-10's netlist pass, 24
+of 24) and the records and documents of release-10.
 
 Release 1.3 (counter hold as a metal-only ECO on release 1.2's layout) was never released. Its
 scripts, patch and sign-off configuration run at commit 3829456 (runs/eco-counter-hold.rst).
@@ -229,19 +227,19 @@ Between 1.2 and 1.4:
   Every cell is placed again, and all 78 spare groups are unused. The tree stage removes a leaf
   driver left without loads.
 
-| Figure (sign-off unless named) | 1.2 (release-7) | 1.4 (release-9) |
+| Figure (sign-off unless named) | 1.2 (release-7) | 1.4 (release-10) |
 | --- | --- | --- |
-| synthesized cells with the macros (synth_cells) | 63,039 | 63,255 |
-| cell_area_um2 (spares included) | 1,578,169 | 1,589,971 |
-| power_mw (sustained workload, typical) | 106.34 | 106.65 |
-| func setup slow / typical / fast, ns | +0.1585 / +1.9144 / +2.5694 | +0.1764 / +1.9773 / +2.6126 |
-| func hold slow / typical / fast, ns | +0.1024 / +0.0611 / +0.0218 | +0.0958 / +0.0489 / +0.0181 |
-| shift setup slow, hold fast, ns | +17.403, +0.0217 | +17.513, +0.0181 |
-| clock-pin slew at typical after the ECO | 59.8 ps | 105.9 ps |
-| core_clk skew slow / fast (own check) | 0.323 / 0.137 ns | 0.341 / 0.138 ns |
-| core_clk latest insertion slow / fast (own check) | 2.571 / 1.162 ns | 2.609 / 1.157 ns |
-| static IR drop, VSS | 0.17% | 0.17% |
-| placed density, squares over 90% | 111 | 115 |
+| synthesized cells with the macros (synth_cells) | 63,039 | 63,198 |
+| cell_area_um2 (spares included) | 1,578,169 | 1,591,644 |
+| power_mw (sustained workload, typical) | 106.34 | 106.85 |
+| func setup slow / typical / fast, ns | +0.1585 / +1.9144 / +2.5694 | +0.1096 / +1.7175 / +2.4258 |
+| func hold slow / typical / fast, ns | +0.1024 / +0.0611 / +0.0218 | +0.1937 / +0.1073 / +0.0538 |
+| shift setup slow, hold fast, ns | +17.403, +0.0217 | +17.518, +0.0538 |
+| clock-pin slew at typical after the ECO | 59.8 ps | 86.2 ps |
+| core_clk skew slow / fast (own check) | 0.323 / 0.137 ns | 0.292 / 0.108 ns |
+| core_clk latest insertion slow / fast (own check) | 2.571 / 1.162 ns | 2.592 / 1.151 ns |
+| static IR drop, VSS | 0.17% | 0.16% |
+| placed density, squares over 90% | 111 | 134 |
 
 Between 1.1 and 1.2 (runs/power-1.rst, runs/spares-1.rst):
 
