@@ -68,9 +68,11 @@ set_output_delay {*}[at_mean_arrival smp_clk] -min 0.0 [get_ports {scan_out[0]}]
 
 # Resets
 # Each reset is asserted asynchronously and released through the synchronizer
-# of its own domain, so its pin needs a bound of one period there. With the
-# test inputs free the flow also sees the synchronizer bypass, which only
-# shift mode uses, at the tester's 40 ns.
+# of its own domain, so its pin needs a bound of one period there. core_rst_n
+# also meets the synchronizers of the two count toggles on smp_clk and
+# ring_clk, and the core period bounds it there too. With the test inputs
+# free the flow also sees the synchronizer bypass, which only shift mode
+# uses, at the tester's 40 ns.
 foreach {port period} {core_rst_n 7.142 smp_rst_n 12.5 ring_rst_n 40.0} {
     set_max_delay -ignore_clock_latency [expr {$free_test_inputs ? 40.0 : $period}] -from [get_ports $port]
 }

@@ -79,6 +79,25 @@ module ble_capture (
     .rst_n_out (ring_reset_n)
   );
 
+  // Core reset on the sample and ring clocks, for the toggles of SMP_LOST and RING_DROP.
+  // They are cleared together with the counters and survive a reset of their own domain.
+  logic smp_count_reset_n;
+  logic ring_count_reset_n;
+
+  reset_sync u_rst_smp_count (
+    .clk       (smp_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (smp_count_reset_n)
+  );
+
+  reset_sync u_rst_ring_count (
+    .clk       (ring_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_count_reset_n)
+  );
+
   // Initialization and configuration
 
   logic        init_busy;
@@ -132,20 +151,21 @@ module ble_capture (
   );
 
   sample_fifo u_fifo (
-    .wr_clk        (smp_clk),
-    .wr_rst_n      (smp_reset_n),
-    .wr_valid      (sample_valid),
-    .wr_data       (sample_data),
-    .wr_take       (sample_take),
-    .rd_clk        (core_clk),
-    .rd_rst_n      (fifo_reset_n),
-    .fifo_release  (pfb_enable),
-    .fifo_rd_en    (fifo_rd_en),
-    .fifo_rd_valid (fifo_rd_valid),
-    .fifo_rd_data  (fifo_rd_data),
-    .fifo_restart  (fifo_restart),
-    .fifo_flush    (fifo_flush),
-    .smp_lost_inc  (smp_lost_inc)
+    .wr_clk         (smp_clk),
+    .wr_rst_n       (smp_reset_n),
+    .wr_count_rst_n (smp_count_reset_n),
+    .wr_valid       (sample_valid),
+    .wr_data        (sample_data),
+    .wr_take        (sample_take),
+    .rd_clk         (core_clk),
+    .rd_rst_n       (fifo_reset_n),
+    .fifo_release   (pfb_enable),
+    .fifo_rd_en     (fifo_rd_en),
+    .fifo_rd_valid  (fifo_rd_valid),
+    .fifo_rd_data   (fifo_rd_data),
+    .fifo_restart   (fifo_restart),
+    .fifo_flush     (fifo_flush),
+    .smp_lost_inc   (smp_lost_inc)
   );
 
   // Filter bank and DFT
@@ -430,6 +450,7 @@ module ble_capture (
   ring_node u_ring (
     .clk            (ring_clk),
     .rst_n          (ring_reset_n),
+    .count_rst_n    (ring_count_reset_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),

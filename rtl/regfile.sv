@@ -117,7 +117,6 @@ module regfile (
   logic              counter_hold;
   logic              drop_seen;
   logic              drop_change;
-  logic              ring_drop_inc;
 
   assign lt_inject_parity = cfg_lrec_parity_inject;
 
@@ -372,27 +371,23 @@ module regfile (
   end
 
   // Event counters, cleared only by the core reset
-
+  // The ring's drop toggle is cleared only by the core reset too, so every change of it is a
+  // discard, also one that crosses after the ring has been reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_seen   <= 1'b0;
       drop_change <= 1'b0;
     end else begin
       drop_seen   <= drop_sync;
-      drop_change <= ring_live && drop_sync != drop_seen;
+      drop_change <= drop_sync != drop_seen;
     end
   end
-
-  // The drop toggle and ring_up cross separately, so a ring reset can clear the toggle one
-  // cycle before it drops ring_live. A change counts only if ring_live still holds a cycle
-  // later, checked at the count register so that the count is not delayed.
-  assign ring_drop_inc = drop_change && ring_live;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_pulse <= '0;
     end else begin
-      count_pulse <= {det_count_inc, crc_bad_inc, ring_drop_inc, insert_inc, evict_inc, resync_ok_inc,
+      count_pulse <= {det_count_inc, crc_bad_inc, drop_change, insert_inc, evict_inc, resync_ok_inc,
                       hop_miss_inc, lk_miss_inc, rec_sent_inc, lrec_perr_inc, ins_drop_inc,
                       pkt_drop_inc, det_drop_inc, smp_lost_inc};
     end

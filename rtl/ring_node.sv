@@ -7,6 +7,7 @@
 module ring_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        count_rst_n,
 
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
@@ -124,9 +125,7 @@ module ring_node (
     if (!rst_n) begin
       rx_position <= '0;
       rx_route    <= ROUTE_SKIP;
-      drop_toggle <= 1'b0;
     end else begin
-      drop_toggle <= drop_toggle ^ drop_event;
       if (!ring_in_valid || rx_done) begin
         rx_position <= 3'd0;
       end else begin
@@ -135,6 +134,18 @@ module ring_node (
       if (rx_first) begin
         rx_route <= first_route;
       end
+    end
+  end
+
+  // The drop toggle belongs to the core's RING_DROP count and is cleared only with it, by the
+  // core reset released on ring_clk. A ring reset leaves it alone, so a discard that has not
+  // crossed yet when the ring is reset is still counted. While the ring is down ring_up is
+  // low, and no frame is taken or discarded.
+  always_ff @(posedge clk or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      drop_toggle <= 1'b0;
+    end else begin
+      drop_toggle <= drop_toggle ^ (ring_up && drop_event);
     end
   end
 

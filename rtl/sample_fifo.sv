@@ -8,6 +8,7 @@
 module sample_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  input  logic        wr_count_rst_n,
   input  logic        wr_valid,
   input  logic [15:0] wr_data,
   output logic        wr_take,
@@ -162,8 +163,8 @@ module sample_fifo (
     end
   end
 
-  // Pointers and the lost toggle have no reset on purpose: a reset must not change a value
-  // that the other domain may be sampling, so they are cleared only inside the handshake
+  // Pointers have no reset on purpose: a reset must not change a value that the other domain
+  // may be sampling, so they are cleared only inside the handshake
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
       wr_bin  <= 5'd0;
@@ -174,8 +175,11 @@ module sample_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wait_state && wait_done) begin
+  // The lost toggle belongs to the core's SMP_LOST count and is cleared only with it, by the
+  // core reset released on wr_clk. A sample reset leaves it alone, so a loss that has not
+  // crossed yet when the flush begins is still counted.
+  always_ff @(posedge wr_clk or negedge wr_count_rst_n) begin
+    if (!wr_count_rst_n) begin
       lost_toggle <= 1'b0;
     end else if (run_state && wr_valid && full) begin
       lost_toggle <= ~lost_toggle;
@@ -236,14 +240,14 @@ module sample_fifo (
     end
   end
 
-  // Overflow events cross as a toggle; in flush the core follows the toggle without counting
+  // Overflow events cross as a toggle, and every change is a lost sample
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       lost_seen    <= 1'b0;
       smp_lost_inc <= 1'b0;
     end else begin
       lost_seen    <= lost_sync;
-      smp_lost_inc <= !hold && (lost_sync != lost_seen);
+      smp_lost_inc <= lost_sync != lost_seen;
     end
   end
 

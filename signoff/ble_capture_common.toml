@@ -57,8 +57,8 @@ reason = "test_mode bypasses the reset synchronizers so the tester drives each r
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "smp_rst_n", "ring_rst_n"]
-to = ["u_rst_core.meta", "u_rst_core.released", "u_rst_smp.meta", "u_rst_smp.released", "u_rst_ring.meta", "u_rst_ring.released"]
-reason = "each reset pin is asserted asynchronously and released through the two-flop reset_sync of its own domain; test_mode, held at 0 in func, selects the pin only in shift"
+to = ["u_rst_core.meta", "u_rst_core.released", "u_rst_smp.meta", "u_rst_smp.released", "u_rst_ring.meta", "u_rst_ring.released", "u_rst_smp_count.meta", "u_rst_smp_count.released", "u_rst_ring_count.meta", "u_rst_ring_count.released"]
+reason = "each reset pin is asserted asynchronously and released through the two-flop reset_sync of its own domain, and core_rst_n also through one on smp_clk and one on ring_clk for the SMP_LOST and RING_DROP toggles; test_mode, held at 0 in func, selects the pin only in shift"
 
 # Sample FIFO, smp_clk to core_clk
 [[crossing]]
@@ -96,7 +96,7 @@ reason = "the core's hold flop, which also tells the write side that a core rese
 scheme = "synchroniser"
 from = ["u_ring.req_toggle", "u_ring.ring_up", "u_ring.drop_toggle"]
 to = ["u_regs.u_sync_req.meta", "u_regs.u_sync_ring.meta", "u_regs.u_sync_drop.meta"]
-reason = "request toggle, the ring's up status and the drop toggle; a request is confirmed one core cycle after it is seen, because a ring reset can flip the toggle one cycle before ring_up falls"
+reason = "request toggle, the ring's up status and the drop toggle; a request is confirmed one core cycle after it is seen, because a ring reset can flip the request toggle one cycle before ring_up falls, and the drop toggle is cleared only by the core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -1206,8 +1206,7 @@ module ble_capture_tb;
     join
     conclude_case(1'b1);
 
-    // Idle ring resets leave RING_DROP alone. The first clears the node's drop toggle
-    // whatever its value, one cut frame sets it, and the second must not count it again.
+    // Idle ring resets leave RING_DROP alone, with the count even and with it odd
     drops = counters_after[RingDrop];
     idle_ring_reset();
     first_access_after_ring_reset(RegRingDrop, drops);
@@ -1216,6 +1215,34 @@ module ble_capture_tb;
     host.expect_read(RegRingDrop, drops + 32'd1, "RING_DROP after a cut frame");
     idle_ring_reset();
     first_access_after_ring_reset(RegRingDrop, drops + 32'd1);
+
+    discards_before_ring_reset(drops + 32'd1);
+  endtask
+
+  // A frame cut after its third byte, then a ring reset a few ns after the edge that
+  // discards it. The delay steps by 0.6 ns from 0.5 to 12.5 ns, so that the reset
+  // meets every phase of core_clk, and every discard must be counted.
+  task automatic discards_before_ring_reset(input logic [31:0] drops);
+    realtime delay;
+
+    for (int step = 0; step <= 20; step++) begin
+      delay = 0.5 + 0.6 * step;
+      host.send({OpRead, 6'd0, RegId, 32'h0}, 1'b0, 3);
+      @(posedge ring_clk);
+      #(delay);
+      ring_rst_n = 1'b0;
+      repeat (3) @(posedge ring_clk);
+      #11.9;
+      ring_rst_n = 1'b1;
+      drops = drops + 32'd1;
+      repeat (2) @(posedge ring_clk);
+      host.expect_read(RegRingDrop, drops,
+                       $sformatf("RING_DROP after a discard and a ring reset %0.1f ns later", delay));
+      if (drops[0]) begin
+        idle_ring_reset();
+        first_access_after_ring_reset(RegRingDrop, drops);
+      end
+    end
   endtask
 
   // Ring reset of an idle ring, asserted 0.9 ns after a core edge so that the skewed

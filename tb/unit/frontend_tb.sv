@@ -41,6 +41,15 @@ module frontend_tb #(
     .rst_n_out (core_rst_n)
   );
 
+  logic smp_count_rst_n;
+
+  reset_sync u_rst_smp_count (
+    .clk       (smp_clk),
+    .rst_n_in  (core_rst_pin),
+    .test_mode (1'b0),
+    .rst_n_out (smp_count_rst_n)
+  );
+
   // Device under test
   logic [7:0]  smp_i = 8'd0;
   logic [7:0]  smp_q = 8'd0;
@@ -80,20 +89,21 @@ module frontend_tb #(
   );
 
   sample_fifo u_fifo (
-    .wr_clk        (smp_clk),
-    .wr_rst_n      (smp_rst_n),
-    .wr_valid      (sample_valid),
-    .wr_data       (sample_data),
-    .wr_take       (take),
-    .rd_clk        (core_clk),
-    .rd_rst_n      (core_rst_n),
-    .fifo_release  (pfb_enable),
-    .fifo_rd_en    (fifo_rd_en),
-    .fifo_rd_valid (fifo_rd_valid),
-    .fifo_rd_data  (fifo_rd_data),
-    .fifo_restart  (fifo_restart),
-    .fifo_flush    (fifo_flush),
-    .smp_lost_inc  (smp_lost_inc)
+    .wr_clk         (smp_clk),
+    .wr_rst_n       (smp_rst_n),
+    .wr_count_rst_n (smp_count_rst_n),
+    .wr_valid       (sample_valid),
+    .wr_data        (sample_data),
+    .wr_take        (take),
+    .rd_clk         (core_clk),
+    .rd_rst_n       (core_rst_n),
+    .fifo_release   (pfb_enable),
+    .fifo_rd_en     (fifo_rd_en),
+    .fifo_rd_valid  (fifo_rd_valid),
+    .fifo_rd_data   (fifo_rd_data),
+    .fifo_restart   (fifo_restart),
+    .fifo_flush     (fifo_flush),
+    .smp_lost_inc   (smp_lost_inc)
   );
 
   pfb_filter #(
@@ -232,6 +242,7 @@ module frontend_tb #(
   int    errors = 0;
   int    frames_checked = 0;
   int    lost_pulses = 0;
+  int    lost_samples = 0;
   int    case_frames_done = 0;
   bit    case_done = 1'b0;
   int    expected_index = 0;
@@ -279,6 +290,21 @@ module frontend_tb #(
       end
     end
     last_valid <= ch_valid;
+  end
+
+  // Samples that met a full FIFO, each of which must give one smp_lost_inc pulse
+  realtime last_core_edge = 0.0;
+  realtime last_loss = -1.0;
+
+  always @(posedge core_clk) begin
+    last_core_edge = $realtime;
+  end
+
+  always @(posedge smp_clk) begin
+    if (smp_rst_n === 1'b1 && u_fifo.run_state === 1'b1 && sample_valid === 1'b1 && u_fifo.full === 1'b1) begin
+      lost_samples = lost_samples + 1;
+      last_loss = $realtime;
+    end
   end
 
   // FIFO scoreboard
@@ -485,6 +511,48 @@ module frontend_tb #(
     $display("reset storm: %0d restarts, %0d samples read in all", restarts, fifo_reads);
   endtask
 
+  // Samples lost at a full FIFO, then a sample reset a few ns after the edge that lost the
+  // last of them. The core's reads are held off until the FIFO has been full for four samples
+  // and a loss falls less than a quarter of a core period after a core_clk edge, where a
+  // synchronizer may take the reset's flush state one edge before the lost toggle. The delay
+  // steps by 0.3 ns from 0.1 to 7.6 ns, one core period, and every lost sample must be
+  // counted once.
+  task automatic lost_before_smp_reset();
+    realtime delay;
+    int lost_before;
+    int uncounted = 0;
+    reset_both();
+    counting = 1'b1;
+    for (int step = 0; step <= 25; step++) begin
+      delay = 0.1 + 0.3 * step;
+      wait (!fifo_flush);
+      #(211.0 + 3.7 * step);
+      lost_before = lost_samples;
+      force u_fifo.fifo_rd_en = 1'b0;
+      do begin
+        @(posedge smp_clk);
+        #0.01;
+      end while (lost_samples < lost_before + 4 || last_loss != $realtime - 0.01
+                 || last_loss - last_core_edge >= 1.78);
+      #(delay - 0.01);
+      smp_rst_pin = 1'b0;
+      release u_fifo.fifo_rd_en;
+      #37.5;
+      smp_rst_pin = 1'b1;
+      wait (!fifo_flush);
+      #100;
+      if (lost_pulses != lost_samples) begin
+        errors = errors + 1;
+        $display("%t %0d samples lost and %0d counted, sample reset %0.1f ns after the last loss", $realtime,
+                 lost_samples, lost_pulses, delay);
+        uncounted = uncounted + lost_samples - lost_pulses;
+        lost_pulses = lost_samples;
+      end
+    end
+    counting = 1'b0;
+    $display("losses before a sample reset: %0d samples lost, %0d of them not counted", lost_samples, uncounted);
+  endtask
+
   function automatic bit clear_seen_by_core();
     return u_fifo.clear_sync === 1'b1;
   endfunction
@@ -501,6 +569,11 @@ module frontend_tb #(
       run_case(number, number % 3);
     end
     reset_storm();
+    if (lost_pulses != 0) begin
+      errors = errors + 1;
+      $display("sample FIFO reported %0d lost samples before the losses were provoked", lost_pulses);
+    end
+    lost_before_smp_reset();
     if (unknown_controls != 0) begin
       errors = errors + 1;
       $display("%0d cycles with an unknown control output", unknown_controls);
@@ -508,10 +581,6 @@ module frontend_tb #(
     if (fifo_errors != 0 || fifo_reads == 0) begin
       errors = errors + fifo_errors + 1;
       $display("sample FIFO scoreboard: %0d errors in %0d reads", fifo_errors, fifo_reads);
-    end
-    if (lost_pulses != 0) begin
-      errors = errors + 1;
-      $display("sample FIFO reported %0d lost samples", lost_pulses);
     end
     $display("%0d frames compared, %0d samples read from the FIFO, %0d errors", frames_checked, fifo_reads, errors);
     if (errors == 0 && frames_checked > 0) begin

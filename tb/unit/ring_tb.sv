@@ -18,6 +18,10 @@ module ring_tb;
   reset_sync u_rst_core (.clk(core_clk), .rst_n_in(core_rst_pin), .test_mode(1'b0), .rst_n_out(core_rst_n));
   reset_sync u_rst_ring (.clk(ring_clk), .rst_n_in(ring_rst_pin), .test_mode(1'b0), .rst_n_out(ring_rst_n));
 
+  logic ring_count_rst_n;
+
+  reset_sync u_rst_ring_count (.clk(ring_clk), .rst_n_in(core_rst_pin), .test_mode(1'b0), .rst_n_out(ring_count_rst_n));
+
   // Ring node
 
   logic        ring_in_valid = 1'b0;
@@ -38,6 +42,7 @@ module ring_tb;
   ring_node u_ring (
     .clk            (ring_clk),
     .rst_n          (ring_rst_n),
+    .count_rst_n    (ring_count_rst_n),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -774,10 +779,12 @@ module ring_tb;
     // before a core edge and ring_up 0.1 ns after it in order 0, and the other way round in order 1.
     // A frame lost to the reset is not a discarded frame, so RING_DROP must not move in either order.
     for (int order = 0; order < 2; order++) begin
-      send_frame(frame_of(2'b00, 6'd0, 16'h0000, 32'h0), 4);
-      repeat (30) @(posedge ring_clk);
+      for (int frame_count = 0; frame_count < 2 && drop_toggle !== 1'b1; frame_count++) begin
+        send_frame(frame_of(2'b00, 6'd0, 16'h0000, 32'h0), 4);
+        repeat (30) @(posedge ring_clk);
+      end
       if (drop_toggle !== 1'b1) begin
-        fail("drop toggle not at 1 after one cut frame");
+        fail("drop toggle not at 1 after two cut frames");
       end
       start = count_drops();
       access(1'b0, 16'h001B, 32'h0, 2'd0, 32'(start));
@@ -796,6 +803,30 @@ module ring_tb;
         fail($sformatf("RING_DROP rose by %0d at a ring reset in order %0d", count_drops() - start, order));
       end
       access(1'b0, 16'h001B, 32'h0, 2'd0, 32'(start));
+    end
+
+    // A frame cut after its third byte and a ring reset 0.5 to 12.5 ns after the edge that
+    // discards it, with ring_up reaching the core first and then the drop toggle first.
+    // Every discard must be counted.
+    for (int order = 0; order < 2; order++) begin
+      ring_up_delay = order == 0 ? 0.0 : 3.0;
+      drop_delay = order == 0 ? 3.0 : 0.0;
+      for (int step = 0; step <= 20; step++) begin
+        start = count_drops();
+        send_frame(frame_of(2'b00, 6'd0, 16'h0002, 32'h0), 3);
+        @(posedge ring_clk);
+        #(0.5 + 0.6 * step);
+        ring_rst_pin = 1'b0;
+        #100;
+        ring_rst_pin = 1'b1;
+        repeat (3) @(posedge ring_clk);
+        if (count_drops() != start + 1) begin
+          fail($sformatf("RING_DROP rose by %0d for a discard %0.1f ns before a ring reset in order %0d",
+                         count_drops() - start, 0.5 + 0.6 * step, order));
+        end
+      end
+      ring_up_delay = 0.0;
+      drop_delay = 0.0;
     end
 
     // Ring reset in each handshake phase

@@ -50,6 +50,11 @@ done
 runs+=("ble_capture_tb ring_drop_first +test=resets +domain=ring +skew_seed=1 +period_ns=7.142 +skew_early=u_regs.u_sync_drop +skew_fixed=u_regs.u_sync_ring")
 runs+=("ble_capture_tb ring_status_first +test=resets +domain=ring +skew_seed=1 +period_ns=7.142 +skew_early=u_regs.u_sync_ring +skew_fixed=u_regs.u_sync_drop")
 
+# Sample resets after lost samples with the FIFO's flush state taken one edge before the lost
+# toggle, and the other way round
+runs+=("frontend_tb wait_first +skew_seed=1 +skew_early=u_fifo.u_wait_sync +skew_fixed=u_fifo.u_lost_sync")
+runs+=("frontend_tb lost_first +skew_seed=1 +skew_early=u_fifo.u_lost_sync +skew_fixed=u_fifo.u_wait_sync")
+
 run_one() {
   local top=$1 name=$2
   shift 2
