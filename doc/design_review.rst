@@ -718,3 +718,75 @@ confirmation without fault.
        window is 35 steps and the plan states the rate and what a hit on
        a stored address does.
      - runs/demod-offset-2.rst (rates over 10^6 noise passes).
+
+Review of the count-toggle reset change
+---------------------------------------
+
+The event toggles of SMP_LOST and RING_DROP were moved out of the sample and
+ring resets and onto the core reset, released on their own clocks. One
+reviewer who had no part in the change read the requirements and the changed
+plan and interface, worked cases through them and through simulations of
+copies of the RTL and unit benches, and reported the faults below. The core
+reset alone, the new rule on the third ring_clk edge after it, losses and
+discards just before a reset of their own domain, idle ring resets,
+overlapping resets, power-up and test_mode were found without fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The changed interface said that a frame lost to a ring reset is not
+       counted. With a 5 ns ring reset after byte 1 of a forwarded frame
+       and the sender going on, the node takes byte 4 as byte 0 of a new
+       frame at the third edge after the release, sees ring_in_valid fall
+       after 3 bytes and counts a discard.
+     - medium
+     - The interface gives the rule that the RTL follows: bytes of a frame
+       in passage that arrive after the reset are taken as a new frame.
+       This was already so before the change.
+     - Document change only. No test was added.
+   * - Q2
+     - The same rule with two frames back to back: the tail of a frame for
+       another node and the head of the next decode as a write to CTRL for
+       this node, which the core executes, so capture stops. The receive
+       logic is unchanged by this change.
+     - high
+     - None in this change, which mends only the counting. The fault is
+       listed as open in the README and stated in the interface.
+     - Open.
+   * - Q3
+     - drop_toggle is outside the ring reset, but the flip-flops that
+       decide a discard are reset asynchronously by it. With the reset
+       reaching ring_up 0.3 ns after the others in a modified copy of the
+       node, a reset 0.05 to 0.25 ns before a ring_clk edge, with an access
+       outstanding and a frame in passage, counted a discard that did not
+       happen. lost_toggle at a sample reset has the same exposure, which
+       was not simulated and was present before the change.
+     - low
+     - None in this change. The plan states the exposure, and it is listed
+       as open. A synchronous reset of the receive flip-flops would remove it.
+     - Open.
+   * - Q4
+     - The interface said that a count shows 2 to 3 core cycles after its
+       event. RING_DROP moved 4.01 to 4.83 core periods after the
+       discarding ring_clk edge and SMP_LOST 4.2 to 5.0 after the losing
+       smp_clk edge, since the toggle crosses two synchronizer flops first.
+     - low
+     - The interface gives 4 to 6 core cycles for those two counters, one
+       more for a synchronizer that settles late.
+     - The reviewer's measurements. No project test checks the latency.
+   * - Q5
+     - The plan still said that every ring flip-flop is reset and named
+       three reset synchronizers, the interface said that each reset is
+       released only in its own domain, and the scan section gave an old
+       flip-flop count.
+     - low
+     - The plan and interface are updated, and the scan figures are those
+       of the next layout.
+     - Document change only.

@@ -117,7 +117,9 @@ Clocks and resets
 Each reset is active low. It is asserted asynchronously and released through
 a two-stage synchronizer in its own domain, so the logic leaves reset just
 after the second rising edge of its clock after the pin rises, and the
-third edge is the first that can take a transfer. While test_mode is high the
+third edge is the first that can take a transfer. core_rst_n is also
+released on smp_clk and on ring_clk, for the event toggles of SMP_LOST and
+RING_DROP, which no other reset clears. While test_mode is high the
 synchronizers are bypassed and the pin drives the domain reset directly.
 
 A reset of one domain alone is allowed at any time, also in mid-traffic. The
@@ -358,7 +360,9 @@ core domain and is reached through the ring node.
 Unused bits read as 0, and LT_CMD reads as 0. A write to a read-only
 register changes nothing and is answered with status 3. The counters from 0x0010 to
 0x001D count up by one per event, wrap at 2^32 and are cleared only by the
-core reset. A count shows 2 to 3 core cycles after its event. LT_TAG,
+core reset. A count shows 2 to 3 core cycles after its event. SMP_LOST and
+RING_DROP count events of the other clock domains and show 4 to 6 core
+cycles after the smp_clk or ring_clk edge of the event. LT_TAG,
 LT_DATA0 to LT_DATA3 and LT_STATUS are loaded by a link-table read, and
 LT_STATUS changes only then.
 
@@ -799,19 +803,27 @@ Reset of one domain
        block clears the channel state, the filter history and the link table's
        valid bits in under 100 core cycles. During that time STATUS[0] is
        set, ring commands are answered with status 1 and rec_valid stays
-       low. The frame counter starts again at 0.
+       low. The frame counter starts again at 0. RING_DROP counts the frames
+       discarded from the third rising edge of ring_clk after core_rst_n
+       rises.
    * - smp_rst_n
      - The sample FIFO flushes on both sides and no samples are taken. The
        core keeps running, and STATUS[1] is set until the FIFO runs again.
        Packets in progress lose samples, and because the filter history is
        not cleared the first 4 frames after the restart mix old and new
        samples. Registers, counters, the frame counter and the link table
-       keep their contents.
+       keep their contents, and a sample lost before the reset is counted in
+       SMP_LOST however shortly before it the reset falls.
    * - ring_rst_n
      - ring_out_valid falls at once, and a frame in passage or in the
        one-frame buffer is lost. An outstanding access gets no response.
        The registers, the record output and the sample input are not
-       affected.
+       affected. A frame discarded before the reset is counted in
+       RING_DROP however shortly before it the reset falls. Bytes of a
+       frame in passage that arrive after the reset has ended are taken as
+       a new frame. It is discarded and counted if ring_in_valid falls
+       before its seventh byte, and otherwise forwarded or executed like
+       any other frame.
 
 A transfer offered in the first cycle after a reset ends is handled as in
 normal operation for the logic that has left reset. For the ring, the first

@@ -87,9 +87,10 @@ one frame per 70 cycles. Every loss is counted in a register.
      - under 100 cycles
 
 The instance names are u_smp, u_fifo, u_pfb, u_dft, u_demod, u_match,
-u_learn, u_recb, u_ring, u_regs and u_init, and the reset synchronizers are
-u_rst_core, u_rst_smp and u_rst_ring. The floorplan finds the units and the
-macros by these names.
+u_learn, u_recb, u_ring, u_regs and u_init. The reset synchronizers are
+u_rst_core, u_rst_smp and u_rst_ring, and u_rst_smp_count and
+u_rst_ring_count release the core reset on smp_clk and ring_clk. The
+floorplan finds the units and the macros by these names.
 
 The synchronized core reset does not go to the units directly. Each of nine
 core units gets its own reset_stage (u_rst_init, u_rst_fifo, u_rst_pfb,
@@ -153,9 +154,11 @@ Sample front end
 
 smp_capture registers smp_i and smp_q on every smp_clk edge, and
 sample_fifo holds both sides of the FIFO and the flush logic. The FIFO
-pointers and the overflow toggle have no reset. Each side clears its own
-pointer only while its synchronizers show the other side in flush, so no Gray
-pointer ever changes under a reset while the other domain samples it.
+pointers have no reset. Each side clears its own pointer only while its
+synchronizers show the other side in flush, so no Gray pointer ever changes
+under a reset while the other domain samples it. The overflow toggle is
+cleared only by the core reset, as described for the counters under
+`Register ring`_.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +188,9 @@ waiting without a clear pointer. It leaves hold once it has seen the clear
 pointer without the wait, with pfb_enable from init_seq high, for 16 cycles
 in a row. It clears its read pointer 4 cycles before the hold ends and
 pulses fifo_restart as it ends, so the next sample read is branch 0. While
-in hold it reads nothing, follows the overflow toggle without counting, and
-shows the flush in STATUS[1]. The handshake takes about 15 smp_clk cycles
+in hold it reads nothing and shows the flush in STATUS[1]. It still counts
+every change of the overflow toggle, so a sample lost just before a sample
+reset is counted even when the flush state crosses first. The handshake takes about 15 smp_clk cycles
 and 20 core cycles, roughly 330 ns, from the end of a reset to the first
 sample taken. Samples that arrive during a flush are not taken and not
 counted as lost.
@@ -967,13 +971,16 @@ east and back (release-3's slowest paths, runs/setup-1.rst).
 
 The regfile holds the configuration and the 32-bit counters. Each unit raises
 a one-cycle pulse per event, which the regfile registers once before it
-counts, so a count shows 2 to 3 cycles after its event. RING_DROP events
-cross from ring_clk as a toggle, which a ring reset clears together with
-ring_up. The regfile counts a change of the toggle only if it sees the ring
-up in the cycle in which it first sees the change and again in the next one.
-Otherwise an idle ring reset with RING_DROP odd could count a drop, when the
-cleared toggle settles one core edge before ring_up. The second check gates
-the count register's input, so it adds no cycle to the count.
+counts, so a count shows 2 to 3 cycles after its event. RING_DROP and
+SMP_LOST events cross from ring_clk and smp_clk as toggles. A toggle belongs
+to its counter, so only the core reset clears it, through a reset_sync of
+core_rst_n on the toggle's own clock (u_rst_ring_count and u_rst_smp_count).
+A reset of the ring or the sample domain leaves the toggle alone, and the
+core counts every change it sees. A frame discarded a few ns before a ring
+reset is therefore counted, although its change crosses after the ring has
+gone down, and an idle ring reset counts nothing whatever the count.
+Discards are counted from the third ring_clk edge after the core reset ends,
+when the toggle's synchronizer has released it.
 
 Memories
 --------
@@ -1345,7 +1352,8 @@ synchronizer wrapper:
 * the sample-loss and ring-drop events, as toggles,
 * the ring request and acknowledge toggles, with the address and data held
   steady and qualified by the toggle,
-* the release of each of the three resets in its own domain (reset_sync),
+* the release of each of the three resets in its own domain, and of the
+  core reset on smp_clk and ring_clk for the two count toggles (reset_sync),
 * the reset status of each domain into the domains that share logic with
   it.
 
@@ -1358,20 +1366,24 @@ early or late, drawn from a seed for each instance and change. The window is
 far wider than a real flop's, so that short runs hit it often. tests/skew/run.sh
 runs ring_tb and frontend_tb at four seeds and the three top-level reset
 runs at one. It runs the ring resets twice more with the order of the ring
-status and the drop toggle set by plusargs. +skew_early names an instance that
-takes every change in the window one edge early, and +skew_fixed one that
-never skews. With the regfile's confirmation cycle taken out, ring_tb on this
+status and the drop toggle set by plusargs, and frontend_tb twice more with
+the order of the FIFO's flush state and the lost toggle. +skew_early names
+an instance that takes every change in the window one edge early, and
++skew_fixed one that never skews. With the regfile's confirmation cycle taken out, ring_tb on this
 model executes a write that the node never requested one to four times at
 each of seeds 1 to 4, while the plain build passes.
 
-A reset changes some toggles together with the up status of their domain,
-and the two can settle one edge apart on the other side. The receiver
-therefore acts on such a toggle only while it sees the other domain up, and
-checks that status again one cycle after it first sees the change. This holds
-for the request and drop toggles against ring_up and for the acknowledge
-against core_up. The FIFO pointers and the overflow toggle have no reset, and
-the flush handshake clears them only while the other side ignores them, as
-described in `Sample front end`_.
+A reset changes the request and acknowledge toggles together with the up
+status of their domain, and the two can settle one edge apart on the other
+side. The receiver therefore acts on such a toggle only while it sees the
+other domain up, and checks that status again one cycle after it first sees
+the change. This holds for the request toggle against ring_up and for the
+acknowledge against core_up. The two count toggles (lost samples and ring
+drops) are never changed by a reset of their own domain, only by the core
+reset that also clears their counters, so the core counts every change and
+needs no such check. The FIFO pointers have no reset, and the flush
+handshake clears them only while the other side ignores them, as described
+in `Sample front end`_.
 
 The crossings and their registers are listed below by their RTL names.
 Yosys merges bit 4 of each Gray pointer with bit 4 of its binary count and
@@ -1424,7 +1436,8 @@ u_fifo.fifo_flush), so the netlist shows those names instead.
      - held, qualified by the acknowledge toggle
    * - Resets
      - core_rst_n, smp_rst_n, ring_rst_n
-     - u_rst_core, u_rst_smp, u_rst_ring (meta, released)
+     - u_rst_core, u_rst_smp, u_rst_ring, u_rst_smp_count,
+       u_rst_ring_count (meta, released)
      - asserted asynchronously, released through two flops
 
 The crossings are timed as bounded paths. Between smp_clk and core_clk and
@@ -1471,10 +1484,16 @@ Sample reset
     packets in progress are lost.
 
 Ring reset
-    Every ring flip-flop is reset, so ring_out_valid falls at once, a frame
-    in passage or in the buffer is lost, and an outstanding access gets no
-    response. The held payload registers have no reset and keep their
-    values. The regfile sees the ring down, keeps its seen toggle aligned,
+    Every ring flip-flop but the drop toggle is reset, so ring_out_valid
+    falls at once, a frame in passage or in the buffer is lost, and an
+    outstanding access gets no response. The held payload registers have no
+    reset and keep their values. The drop toggle and u_rst_ring_count are
+    ring_clk flip-flops on the core reset. Note that the receive flip-flops
+    that decide a discard are reset asynchronously while the drop toggle is
+    not. If the ring reset reaches them unevenly within a flip-flop delay
+    of a ring_clk edge while a frame is in passage, the toggle can take a
+    discard that the reset made up and count one too many. The lost toggle
+    at a sample reset has the same exposure. Both are listed as open. The regfile sees the ring down, keeps its seen toggle aligned,
     and does not acknowledge a link-table access that is still running when
     the ring goes down.
 

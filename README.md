@@ -97,8 +97,6 @@ Open, with the best figure and its cause (signoff/pending lists the first):
   for (it prints a note, not a failure).
   The CSA #1 wrap case of the top bench sends packets every 110 us instead of every 1.25 ms (the
   unit bench sends them at the nominal times).
-- A frame discarded in the last core cycles before a ring reset can go uncounted in RING_DROP, and
-  the drop confirmation widens that window by one core cycle (7 ns).
 - The demodulator's pass has no latency margin: with a lookup latency of 8 or 9 instead of 7 a copy
   of a loud packet can start a packet (doc/plan.rst, The 12-cycle match).
 - Surviving mutants: 3 and 8 inside dft40 (invisible at the ports, runs/mutants-6.rst), 99 and 104
