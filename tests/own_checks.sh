@@ -44,6 +44,7 @@ run placed_density openroad -no_init -no_splash -exit -python flow/check_density
 run scan_shift tests/scan/run.sh "$final" build/scan/final${OWN_RUN:+_$OWN_RUN}
 run clock_layers openroad -no_init -no_splash -exit -python flow/check_clock_layers.py "$final"
 run clock_skew python3 flow/report_clock_skew.py "$final" "${spef[@]}"
+run net_pieces openroad -no_init -no_splash -exit -python flow/check_net_pieces.py "$final" --all
 
 echo
 echo "own checks on $final (sources $source_root, parasitics ${slow_spef:-none})"
