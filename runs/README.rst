@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something is listed here, failed ones too. Each has a
 short record beside this file. signoff.csv holds, under ble_capture, the
-figures of run release-10 (commit 96fd46e, built at 14 threads), and under
+figures of run release-11 (commit f2804b3, built at 14 threads), and under
 counter_hold those of run candidate-2 of the ECO, each written by ``signoff run --only
 bench,size,placement,routing,power,slack,exceptions,constrained --record``
 on that build. Timing is at the
@@ -839,3 +839,21 @@ that change do not compare.
      - 0
      - 0
      - SIGNOFF PASS, 30 passed; 63,198 cells, 1,591,644 um2; 106.85 mW; placed density 134 squares (runs/release-10.rst)
+   * - ring-drop-2
+     - faf0685 (tests with the RTL of dc22f69 before)
+     - unit benches, skewed-synchronizer runs and the top-level ring resets before and after the fix; CI dry run
+     -
+     -
+     -
+     -
+     -
+     - discards 0.5 to 12.5 ns before a ring reset: 6, 8 and 1 of 21 counted in the three skewed top runs before, 21 of 21 after; losses just before a sample reset with the flush state first: 4 of 137 not counted before, 0 after; mutants with the same six survivors (runs/ring-drop-2.rst)
+   * - release-11
+     - f2804b3
+     - sign-off (make signoff from a clean clone)
+     - +0.105
+     - 0.0
+     - +0.029
+     - 0
+     - 0
+     - SIGNOFF FAIL, 28 passed (parasitics: spare_47_tie_low_1_net split by the extraction, whole in routing, LVS and the own net_pieces check; record: 272 excepted endpoints against 260); 63,405 cells, 1,591,534 um2; 106.77 mW; placed density 133 squares (runs/release-11.rst)

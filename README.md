@@ -10,7 +10,7 @@ table from CONNECT_IND PDUs, and matched packets leave at the east end as timest
 32-bit valid/ready stream. Configuration and counters are reached over a daisy-chained register
 ring. The block is a 5:1 strip, 4,322.88 x 876.96 um, with five SRAM macros in each of its two rows.
 
-![Routed block, run release-10: macros grey, cells coloured by unit (west units blue, pfb_filter and dft40 green, demod orange, link_matcher red, conn_learner purple, record_builder brown), spare cells magenta, the core_clk trunk black](runs/release-10-units.png)
+![Routed block, run release-11: macros grey, cells coloured by unit (west units blue, pfb_filter and dft40 green, demod orange, link_matcher red, conn_learner purple, record_builder brown), spare cells magenta, the core_clk trunk black](runs/release-11-units.png)
 
 The specification is in doc/plan.rst (the design, memories bit by bit, clocking, floorplan and the
 derived budgets) and doc/interface.rst (ports, ring frames, registers, records and the outcome
@@ -19,70 +19,91 @@ block, and doc/design_review.rst keeps the reviews of the plan and of its change
 
 ## Status
 
-**Not signed off.** Release 1.4 is commit 96fd46e. Its `make signoff` from a clean clone, run
-release-10 (runs/release-10.rst), gave **SIGNOFF PASS, 30 passed** from the signoff command, but the
-own placed-density check still fails, as listed below, so the block is not signed off. Releases 1.2
-(commit 370f93a, run release-7), 1.1 (commit 1e4ce2c, run release-6) and 1.0 (commit ea94990, run
-release-3) passed the signoff command with the same own check failing. Release 1.3 was never
-released. The table below gives release-10's figures.
+**Not signed off.** Release 1.5 is commit f2804b3. Its `make signoff` from a clean clone, run
+release-11 (runs/release-11.rst), gave **SIGNOFF FAIL, 28 passed**. The parasitics check failed on
+one net, a tie-low net of a spare group, which the check's extraction leaves in two pieces although
+the routing check, LVS and an own check find it whole. That failure now stands in signoff/pending as
+a 'tool:' row. The record check failed because the change added 12 excepted endpoints to
+release-10's 260, and runs/signoff.csv was recorded again from this build. The own placed-density
+check still fails. Release 1.4 (commit 96fd46e, run release-10) gave SIGNOFF PASS, 30 passed, with
+the same own check failing, as did releases 1.2, 1.1 and 1.0. Release 1.3 was never released. The
+table below gives release-11's figures.
 
-Release 1.4 mends three faults that were seen at the ports, and lays the block out again with them
-in one new run of the same flow, outline, floorplan and constraints:
+Release 1.5 mends the counting of SMP_LOST and RING_DROP around a reset of their own domain, and lays
+the block out again in one new run of the same flow, outline, floorplan and constraints. A frame
+discarded a few ns before a ring reset, or a sample lost just before a sample reset, could go
+uncounted, because each domain's reset cleared the event toggle that carries the count into the
+core, and the core then ignored changes around the reset. Both toggles are now cleared only by the
+core reset, released on their own clocks by two new reset synchronizers, and the core counts every
+change (doc/plan.rst, Register ring; runs/ring-drop-2.rst). The change was reviewed again
+(doc/design_review.rst, findings Q1 to Q5). Two of its findings are listed as open below.
 
-- A link that uses Channel Selection Algorithm #1 kept its hop only until its 16-bit event counter
-  wrapped. The record's counter now counts modulo 65,527 (37 x 1,771) for such a link, so the
-  unmapped channel stays right across the wrap (doc/plan.rst, Link record; runs/csa1-wrap-1.rst).
-- Packets from a transmitter 75 kHz or more off its centre frequency were never recorded. Each
-  channel-state word now keeps a carrier-offset estimate, which is taken out before the bit
-  decision and the strong-step rule, so packets up to 150 kHz off and drifting 50 kHz are received
-  (doc/plan.rst, Demodulator; runs/demod-offset-1.rst and runs/demod-offset-2.rst).
-- A ring reset alone could count a frame in RING_DROP that was never discarded. A seen drop toggle
-  now counts only if the ring is still up a cycle later (runs/ring-drop-1.rst).
+Release 1.4 made the CSA #1 event counter wrap at 65,527, so that a link keeps its hop across the
+wrap (runs/csa1-wrap-1.rst), and made the demodulator remove the carrier offset, so that packets up
+to 150 kHz off and drifting 50 kHz are received (runs/demod-offset-1.rst, runs/demod-offset-2.rst).
 
 The RTL also has CTRL bit 2 (counter_hold), which holds the fourteen event counters so that a host
 can read them as one consistent set (doc/interface.rst). Release 1.3 was to add it as a
 metal-only ECO on release 1.2's layout. That ECO was built and checked (run candidate-2,
 runs/eco-counter-hold.rst) but never released, and the new layout no longer needs it. Its scripts,
 patch and sign-off configuration stay in eco/counter_hold, outside the build and CI, and run at
-commit 3829456 (`make counter-hold` and `make signoff` there). The changed plan was reviewed again
-(doc/design_review.rst, findings R1 to R6).
+commit 3829456 (`make counter-hold` and `make signoff` there).
 
-runs/signoff.csv holds the figures of run release-10 (rows ble_capture), written (`--record`) from
-its build, and of the ECO's candidate-2 (rows counter_hold). The release run's own record check
-passed 16 of 16 against release-9's rows, which these replaced. Figures are from run release-10 of
-commit 96fd46e unless a row names another run.
+runs/signoff.csv holds the figures of run release-11 (rows ble_capture), written (`--record`) from
+its build, and of the ECO's candidate-2 (rows counter_hold). Figures are from run release-11 of
+commit f2804b3 unless a row names another run.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.1096 / +1.7175 / +2.4258 ns (slow with maximum RC, typical, fast); 0.143 ns aimed at | release-10, 96fd46e |
-| Hold, slow and fast | uncertainty 0.05 ns | func +0.1937 / +0.1073 / +0.0538 ns and shift +0.1937 / +0.1073 / +0.0538 ns (slow, typical, fast) | release-10, 96fd46e |
-| Scan shift | 25 MHz | shift setup +17.518 ns at slow; all 8 chains shift 3,358 cycles without a wrong bit (tests/scan/run.sh on the final database) | release-10, 96fd46e |
-| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.292 ns at slow and 0.108 ns at fast; insertion delay 2.592 ns at slow (latest register, mean 2.444 ns), 1.151 ns at fast (flow/report_clock_skew.py with sign-off's parasitics, with the planned SRAM lead added to every macro clock pin) | release-10, 96fd46e |
-| Clock-pin slew | 0.35 ns at slow; sign-off holds 150 ps at typical | worst 86.2 ps at typical (99.6 ps on the placement estimate after the tree), u_dft.g_column[0].value_im[4][15] after the ECO; clocks check 22 of 22 | release-10, 96fd46e |
-| Power on the sustained workload | no limit since release 1.2's 125.0 mW | **106.85 mW** at typical: registers 52.11, clock network 28.86, other logic 13.55, macros 12.33 mW | release-10, 96fd46e |
-| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-10, 96fd46e |
-| Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | release-10 own checks (unit_12_cycle), 96fd46e |
+| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.1053 / +1.9639 / +2.5953 ns (slow with maximum RC, typical, fast); 0.143 ns aimed at and not reached (Open) | release-11, f2804b3 |
+| Hold, slow and fast | uncertainty 0.05 ns | func +0.1110 / +0.0616 / +0.0290 ns and shift +0.1110 / +0.0616 / +0.0290 ns (slow, typical, fast) | release-11, f2804b3 |
+| Scan shift | 25 MHz | shift setup +17.505 ns at slow; all 8 chains shift 3,360 cycles without a wrong bit (tests/scan/run.sh on the final database) | release-11, f2804b3 |
+| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.288 ns at slow and 0.123 ns at fast; insertion delay 2.586 ns at slow (latest register, mean 2.444 ns), 1.168 ns at fast (flow/report_clock_skew.py with sign-off's parasitics, with the planned SRAM lead added to every macro clock pin) | release-11, f2804b3 |
+| Clock-pin slew | 0.35 ns at slow; sign-off holds 150 ps at typical | worst 79.6 ps at typical, u_dft.g_column[4].value_re[3][6] after the ECO; clocks check 22 of 22 | release-11, f2804b3 |
+| Power on the sustained workload | no limit since release 1.2's 125.0 mW | **106.77 mW** at typical: registers 52.14, clock network 28.67, other logic 13.62, macros 12.33 mW | release-11, f2804b3 |
+| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-11, f2804b3 |
+| Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | release-11 own checks (unit_12_cycle), f2804b3 |
 | Carrier offset and drift | the Core Specification's transmitter (150 kHz off, 50 kHz drift) | top level: 48 packets at +-40, +-75, +-100 and +-150 kHz through the sample port, all recorded with a good CRC (carrier_offset case, 45 dB); unit bench: also a 251-byte packet drifting 50 kHz at 400 Hz/us (tb/unit/demod_tb.sv); 4 of 200 lost at 20 dB, 23 at 17 dB | runs/demod-offset-2.rst, runs/demod-offset-3.rst |
-| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,198 cells with the 10 macros after synthesis (sign-off's synth_cells); size check PASS | release-10, 96fd46e |
-| Cell area | release 1.2's 1,578,169 um2, spares included | **1,591,644 um2** (sign-off's cell_area_um2) | release-10, 96fd46e |
-| Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.3% | release-10, 96fd46e |
-| Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew, load or fanout limit (electrical, 19 of 19) | release-10, 96fd46e |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes (6 of 6); every non-leaf clock net on Metal4 and Metal5 under the double-width rule (own check) | release-10, 96fd46e |
-| Antenna ratio | the PDK's rules | no net over the ratio (antenna check PASS) | release-10, 96fd46e |
-| DRC, LVS | no violation | DRC clean (drc, 3 of 3); LVS clean (12 of 12) | release-10, 96fd46e |
-| Static IR drop | 3% per rail | 0.10% (1.17 mV) on VDD and 0.16% (1.88 mV) on VSS at 106.85 mW, fed at the 517 crossings of the chip's TopMetal2 straps (ir, 2 of 2) | release-10, 96fd46e |
-| Coverage | 90% of lines and branches | 97.1% of lines, 94.7% of branches | release-10, 96fd46e |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | release-10, 96fd46e |
-| Placed density (own check) | no 20 um square over 90% | **134 squares over 90%, worst 99.4% at x 1,800 um, y 180 um** (release-9: 115, release 1.2: 111) | release-10, 96fd46e |
+| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,405 cells with the 10 macros after synthesis (sign-off's synth_cells); size check PASS | release-11, f2804b3 |
+| Cell area | release 1.2's 1,578,169 um2, spares included | **1,591,534 um2** (sign-off's cell_area_um2) | release-11, f2804b3 |
+| Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.3% | release-11, f2804b3 |
+| Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew, load or fanout limit (electrical, 19 of 19) | release-11, f2804b3 |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes (6 of 6); every non-leaf clock net on Metal4 and Metal5 under the double-width rule (own check) | release-11, f2804b3 |
+| Antenna ratio | the PDK's rules | no net over the ratio (antenna check PASS) | release-11, f2804b3 |
+| DRC, LVS | no violation | DRC clean (drc, 3 of 3); LVS clean (12 of 12) | release-11, f2804b3 |
+| Parasitics | every loaded net extracted | **parasitics check FAIL on spare_47_tie_low_1_net**, split by the extraction; the own check net_pieces finds all 84,655 routed nets in one piece ('tool:' row) | release-11, f2804b3 |
+| Static IR drop | 3% per rail | 0.09% (1.08 mV) on VDD and 0.14% (1.66 mV) on VSS at 106.77 mW, fed at the 517 crossings of the chip's TopMetal2 straps (ir, 2 of 2) | release-11, f2804b3 |
+| Coverage | 90% of lines and branches | 97.1% of lines, 94.7% of branches | release-11, f2804b3 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | release-11, f2804b3 |
+| Placed density (own check) | no 20 um square over 90% | **133 squares over 90%, worst 100.0% at x 840 um, y 180 um** (release-10: 134, release 1.2: 111) | release-11, f2804b3 |
 
-Open, with the best figure and its cause (signoff/pending lists the first):
+Open, with the best figure and its cause (signoff/pending lists the first two):
 
-- Placed density: 134 squares of 20 um over 90% in the placed release-10. Rows of scan flip-flops
-  along the macro halos in the front stretch set it (release-9: 115, release-7: 111, release-6: 133,
-  release-3: 147). Four attempts are recorded in
-  runs/density-1.rst and runs/density-2.rst. Padded legalization reached 33 squares but made setup
-  at global routing worse in both pairs of runs, so it is off. No new attempt was made in release
-  1.4.
+- Placed density: 133 squares of 20 um over 90% in the placed release-11. Rows of scan flip-flops
+  along the macro halos in the front stretch set it (release-10: 134, release-9: 115, release-7:
+  111, release-6: 133, release-3: 147). Four attempts are recorded in runs/density-1.rst and
+  runs/density-2.rst. Padded legalization reached 33 squares but made setup at global routing worse
+  in both pairs of runs, so it is off. No new attempt was made in release 1.5.
+- Parasitics (tool): the signoff command's extraction splits spare_47_tie_low_1_net in two where
+  four Metal2 segments and a Via1 meet, so the parasitics check fails on that net and the hand-off
+  SPEF files leave its loads unannotated, which fails their read-back. The routing check, LVS and
+  the own check net_pieces (flow/check_net_pieces.py, all 84,655 routed nets) find it whole. The
+  flow's own extraction shows the same split, but no flow step reroutes such a net yet
+  (runs/release-11.rst).
+- Setup margin: +0.105 ns at slow, short of the 0.143 ns (2% of the period) that release 1.2
+  reached (+0.158 ns) and that was listed as closed. The ECO repairs to 0.2 ns on a view that is
+  about 0.1 ns optimistic once the database is routed and extracted again, as in release-10
+  (+0.110 ns). Neither a larger margin nor a second repair after the ECO's route was tried
+  (runs/release-11.rst).
+- A ring reset in the middle of a frame, with the previous node still sending, makes the node take
+  the rest of that frame as a new one. Two frames back to back can then decode as a write for this
+  node, which the core executes (a CTRL write that stops capture in the review's case), and a
+  shorter rest is counted in RING_DROP. The interface states the rule. It predates release 1.5 and
+  is not mended (doc/design_review.rst, Q2).
+- The flip-flops that decide a ring discard or a sample loss are reset asynchronously by their own
+  domain's reset, and the two count toggles are not. A reset that reaches them unevenly within a
+  flip-flop delay of a clock edge, while traffic is in passage, can count one event too many. It
+  was simulated only on a modified copy of the ring node (doc/design_review.rst, Q3).
 - Sensitivity: with the carrier offset taken out, the demodulator loses 4 of 200 link packets at
   20 dB, 23 at 17 dB and 159 at 11 dB (release 1.2: 3, 19 and 155 on the same vectors), within a
   few packets of the run-to-run spread. The requirements give no sensitivity target.
@@ -108,6 +129,8 @@ Open, with the best figure and its cause (signoff/pending lists the first):
 - The block is about twice the requirements' estimate of 32,000 cells; the specification's planned
   size is the measured 62,847 (runs/synth-1.rst).
 
+Closed in release-11 (1.5): the counts of RING_DROP and SMP_LOST for a discard or a loss just before
+a reset of its own domain (runs/ring-drop-2.rst).
 Closed in release-10 (1.4): the CSA #1 event-counter wrap, packets from transmitters up to 150 kHz
 off their centre frequency, the RING_DROP count of an idle ring reset, counter_hold in the RTL, and
 the rtl check and the Metal2 notch that failed release-9 (runs/rtl-pairing-1.rst).
@@ -158,8 +181,8 @@ simulation. `make signoff` runs outside CI: it rebuilds every stage to the GDS a
 stage stamps carry the count, so a build repeats only at the same count), writes the Liberty views,
 runs `signoff run signoff/ble_capture.toml` in both modes and then tests/own_checks.sh (the
 four-state check, the two 12-cycle unit benches, the long-life view in the constraints, the
-floorplan and scan check, the placed cell density, the scan shift simulation, the clock-layer check
-and skew and insertion delay), and prints a summary. Make `build/` a link to a scratch folder first
+floorplan and scan check, the placed cell density, the scan shift simulation, the clock-layer check,
+skew and insertion delay, and the routed shapes of every net in one piece), and prints a summary. Make `build/` a link to a scratch folder first
 if the checkout should stay small.
 
 The design is flat, so the timing that `signoff` reports is its flat timing.
@@ -173,6 +196,7 @@ The design is flat, so the timing that `signoff` reports is its flat timing.
 | 1.2 | 370f93a | release-7 (runs/release-7.rst), 2026-12-23 | SIGNOFF PASS, 30 passed | placed_density FAIL (111 squares) | no |
 | 1.3 | not released (ECO at 3829456) | candidate-2 only (runs/eco-counter-hold.rst) | SIGNOFF FAIL, 30 passed (record) | placed_density FAIL (111 squares) | no |
 | 1.4 | 96fd46e | release-10 (runs/release-10.rst), 2026-12-24 | SIGNOFF PASS, 30 passed | placed_density FAIL (134 squares) | no |
+| 1.5 | f2804b3 | release-11 (runs/release-11.rst), 2026-12-24 | SIGNOFF FAIL, 28 passed (parasitics on one spare tie net, now a 'tool:' row; record) | placed_density FAIL (133 squares) | no |
 
 Release 1.0 is commit ea94990. `make signoff` ran once from a clean clone of it, with an empty HOME
 and the default of 8 threads, as run release-3 (runs/release-3.rst), from 18:02 UTC on 2026-12-21:
@@ -213,14 +237,47 @@ runs/release-9.rst), failed the rtl check and one DRC rule and was not released.
 96fd46e add the top-level carrier_offset case (its gate-level runs on release-10's netlist pass, 24
 of 24) and the records and documents of release-10.
 
+Release 1.5 is commit f2804b3. `make signoff` ran once from a clean clone of it beside the locked
+limits, with an empty HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, as run release-11
+(runs/release-11.rst), from 15:27:35 UTC on 2026-12-24: the flow reached the final database at
+16:38, the signoff command ran from 16:43 to about 18:10 (its DRC decks took 5,161 s) and gave
+SIGNOFF FAIL, 28 passed, with parasitics and record failed. The own checks gave seven PASS and
+placed_density FAIL, so `make signoff` ended at 18:12:37 with an error, after 2 h 45 min in all.
+The record and the hand-off views were made from a hard-linked copy of its build. Every view read
+back except the three SPEF files, which leave the split net's loads unannotated. The 'tool:' row
+for the parasitics check and the own check net_pieces were added after the run, in the commits
+that record it. `--release` was not run, because items are open.
+
 Release 1.3 (counter hold as a metal-only ECO on release 1.2's layout) was never released. Its
 scripts, patch and sign-off configuration run at commit 3829456 (runs/eco-counter-hold.rst).
+
+Between 1.4 and 1.5:
+
+- Function: the event toggles of SMP_LOST and RING_DROP are cleared only by the core reset,
+  through two new reset synchronizers (u_rst_smp_count, u_rst_ring_count), and the core counts
+  every change of them. The ring node takes a discard only while ring_up is high.
+- Layout: one new run of the same flow, outline, floorplan, constraints and settings at 14 threads.
+
+| Figure (sign-off unless named) | 1.4 (release-10) | 1.5 (release-11) |
+| --- | --- | --- |
+| synthesized cells with the macros (synth_cells) | 63,198 | 63,405 |
+| cell_area_um2 (spares included) | 1,591,644 | 1,591,534 |
+| power_mw (sustained workload, typical) | 106.85 | 106.77 |
+| func setup slow / typical / fast, ns | +0.1096 / +1.7175 / +2.4258 | +0.1053 / +1.9639 / +2.5953 |
+| func hold slow / typical / fast, ns | +0.1937 / +0.1073 / +0.0538 | +0.1110 / +0.0616 / +0.0290 |
+| shift setup slow, hold fast, ns | +17.518, +0.0538 | +17.505, +0.0290 |
+| clock-pin slew at typical after the ECO | 86.2 ps | 79.6 ps |
+| core_clk skew slow / fast (own check) | 0.292 / 0.108 ns | 0.288 / 0.123 ns |
+| core_clk latest insertion slow / fast (own check) | 2.592 / 1.151 ns | 2.586 / 1.168 ns |
+| static IR drop, VDD / VSS | 1.17 / 1.88 mV | 1.08 / 1.66 mV |
+| excepted endpoints | 260 | 272 |
+| placed density, squares over 90% | 134 | 133 |
 
 Between 1.2 and 1.4:
 
 - Function: the CSA #1 event counter wraps at 65,527, the demodulator removes the carrier offset
   (strong window 35 steps, preamble check of the last five bits, weak band -12 to +11), a ring drop
-  counts only if the ring is still up a cycle later, and CTRL bit 2 (counter_hold) is in the RTL.
+  counted only if the ring was still up a cycle later (replaced in 1.5), and CTRL bit 2 (counter_hold) is in the RTL.
 - Layout: one new run of the same flow, outline, floorplan, constraints and settings at 14 threads.
   Every cell is placed again, and all 78 spare groups are unused. The tree stage removes a leaf
   driver left without loads.
