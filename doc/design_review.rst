@@ -747,19 +747,21 @@ overlapping resets, power-up and test_mode were found without fault.
        frame at the third edge after the release, sees ring_in_valid fall
        after 3 bytes and counts a discard.
      - medium
-     - The interface gives the rule that the RTL follows: bytes of a frame
-       in passage that arrive after the reset are taken as a new frame.
-       This was already so before the change.
-     - Document change only. No test was added.
+     - Mended with Q2. The rest of the frame is skipped and not counted.
+     - Top-level bench, ring reset run (frames_through_ring_reset).
    * - Q2
      - The same rule with two frames back to back: the tail of a frame for
        another node and the head of the next decode as a write to CTRL for
        this node, which the core executes, so capture stops. The receive
        logic is unchanged by this change.
      - high
-     - None in this change, which mends only the counting. The fault is
-       listed as open in the README and stated in the interface.
-     - Open.
+     - Mended after the change. The receive byte position has no reset and
+       follows ring_in_valid alone, so it keeps the place of the frame in
+       passage through a ring reset. The rest is skipped under the reset's
+       skip route, and the next frame is taken from its first byte.
+     - Top-level bench, ring reset run (frames_through_ring_reset): 68
+       pairs of frames across ring resets from before the first byte to
+       after byte 5. It failed 193 checks before the mend.
    * - Q3
      - drop_toggle is outside the ring reset, but the flip-flops that
        decide a discard are reset asynchronously by it. With the reset

@@ -170,7 +170,9 @@ The register ring is a daisy chain of nodes. Every ring transfer is a frame
 of 7 bytes on 7 consecutive ring_clk cycles with ring_in_valid high. The
 bytes of a frame are counted from the first cycle with ring_in_valid high,
 and a frame can follow the previous one without a gap, with ring_in_valid
-staying high.
+staying high. The node goes on counting bytes through a ring reset, because
+the previous node is not reset with it and can go on sending. After power-up
+the count is defined from the first cycle with ring_in_valid low.
 
 .. list-table::
    :header-rows: 1
@@ -819,16 +821,16 @@ Reset of one domain
        one-frame buffer is lost. An outstanding access gets no response.
        The registers, the record output and the sample input are not
        affected. A frame discarded before the reset is counted in
-       RING_DROP however shortly before it the reset falls. Bytes of a
-       frame in passage that arrive after the reset has ended are taken as
-       a new frame. It is discarded and counted if ring_in_valid falls
-       before its seventh byte, and otherwise forwarded or executed like
-       any other frame.
+       RING_DROP however shortly before it the reset falls. The rest of a
+       frame in passage that arrives after the reset is lost with it and
+       not counted, and so is a frame whose first byte comes before the
+       third rising edge of ring_clk after the reset ends. The next frame
+       is taken from its first byte.
 
 A transfer offered in the first cycle after a reset ends is handled as in
-normal operation for the logic that has left reset. For the ring, the first
-byte taken after ring_rst_n rises is the one sampled at the third rising
-edge of ring_clk. After core_rst_n rises, ring commands are answered with
+normal operation for the logic that has left reset. For the ring, a frame
+whose first byte is sampled at the third rising edge of ring_clk after
+ring_rst_n rises, or later, is handled as in normal operation. After core_rst_n rises, ring commands are answered with
 status 1 until the ring node has seen the initialization end, and the first
 command after that is executed. rec_ready is ignored while rec_valid is
 low. Samples are taken again once the FIFO leaves the flush, as given in

@@ -1484,10 +1484,18 @@ Sample reset
     packets in progress are lost.
 
 Ring reset
-    Every ring flip-flop but the drop toggle is reset, so ring_out_valid
-    falls at once, a frame in passage or in the buffer is lost, and an
-    outstanding access gets no response. The held payload registers have no
-    reset and keep their values. The drop toggle and u_rst_ring_count are
+    Every ring flip-flop but the drop toggle and the receive byte position
+    is reset, so ring_out_valid falls at once, a frame in passage or in the
+    buffer is lost, and an outstanding access gets no response. The held
+    payload registers have no reset and keep their values. The byte
+    position follows ring_in_valid alone, because the previous node is not
+    reset with this one and can go on sending. The rest of the frame in
+    passage is then skipped under the reset's skip route and not counted,
+    and the next frame is taken from its first byte. Reset to zero, the
+    position would take the first byte after the release as byte 0, and the
+    tail of one frame with the head of the next could decode as a write for
+    this node. After power-up the position is defined from the first idle
+    cycle on ring_in. The drop toggle and u_rst_ring_count are
     ring_clk flip-flops on the core reset. Note that the receive flip-flops
     that decide a discard are reset asynchronously while the drop toggle is
     not. If the ring reset reaches them unevenly within a flip-flop delay

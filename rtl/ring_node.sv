@@ -121,19 +121,22 @@ module ring_node (
 
   assign drop_event = (rx_first && first_route == ROUTE_SKIP) || (rx_cut && rx_route != ROUTE_SKIP);
 
+  // The byte position has no reset, because the previous node can go on sending through a
+  // ring reset of this one. It keeps the place of the frame in passage, whose rest is then
+  // skipped, and an idle cycle on ring_in clears it after power-up.
+  always_ff @(posedge clk) begin
+    if (!ring_in_valid || rx_done) begin
+      rx_position <= 3'd0;
+    end else begin
+      rx_position <= rx_position + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_position <= '0;
-      rx_route    <= ROUTE_SKIP;
-    end else begin
-      if (!ring_in_valid || rx_done) begin
-        rx_position <= 3'd0;
-      end else begin
-        rx_position <= rx_position + 3'd1;
-      end
-      if (rx_first) begin
-        rx_route <= first_route;
-      end
+      rx_route <= ROUTE_SKIP;
+    end else if (rx_first) begin
+      rx_route <= first_route;
     end
   end
 

@@ -1217,6 +1217,112 @@ module ble_capture_tb;
     first_access_after_ring_reset(RegRingDrop, drops + 32'd1);
 
     discards_before_ring_reset(drops + 32'd1);
+    frames_through_ring_reset();
+  endtask
+
+  // The previous node goes on sending frame A through a ring reset of this node, and frame B
+  // follows back to back or after a short gap. With the release after rising edge P + j, A's
+  // byte j lands on the third edge after it (A's first byte lands on P + 3). A's bytes from j
+  // on decode as a write of AGE_TICK for this node. Nothing of A may be executed, answered or
+  // counted, and B is forwarded or answered as usual.
+  task automatic frames_through_ring_reset();
+    logic [7:0] rest [3] = '{8'h40, 8'h00, 8'h03};
+    logic [55:0] forward_frame = 56'h049feb18350c90;
+    logic [55:0] forwarded = 56'h039feb18350c90;
+    logic [55:0] local_frame = {OpRead, 6'd0, RegAgeTick, 32'h0};
+    logic [55:0] frame_a;
+    logic [55:0] frame_b;
+    logic [55:0] expected;
+    logic [55:0] seen;
+    logic [31:0] age_tick;
+    logic [31:0] drops;
+    longint stamp;
+    bit arrived;
+    int falls [$];
+    int variant = 0;
+    int gap;
+    string name;
+
+    host.read(RegAgeTick, age_tick);
+    host.read(RegRingDrop, drops);
+    for (int release_edge = 1; release_edge <= 8; release_edge++) begin
+      frame_a = 56'h5629afb9400003;
+      for (int k = 0; k < 3; k++) begin
+        if (release_edge + k <= 6) begin
+          frame_a[55 - 8 * (release_edge + k) -: 8] = rest[k];
+        end
+      end
+
+      // A short reset between two edges, one from before A, and one from A's byte release_edge - 6
+      falls = '{release_edge};
+      if (release_edge > 2) begin
+        falls.push_back(2);
+      end
+      if (release_edge > 5) begin
+        falls.push_back(release_edge - 3);
+      end
+      foreach (falls[fall]) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          frame_b = kind[0] ? local_frame : forward_frame;
+          expected = kind[0] ? {2'b10, 4'd0, StatusDone, RegAgeTick, age_tick} : forwarded;
+          gap = kind[1] ? 1 + variant % 3 : 0;
+          name = $sformatf("reset after edge %0d to after edge %0d, B %s after %0d idle cycles", falls[fall],
+                           release_edge, kind[0] ? "for this node" : "to forward", gap);
+          variant++;
+
+          host.idle(4);
+          @(posedge ring_clk);
+          fork
+            begin
+              for (int edge_index = 0; edge_index <= release_edge; edge_index++) begin
+                if (edge_index > 0) begin
+                  @(posedge ring_clk);
+                end
+                if (edge_index == falls[fall]) begin
+                  #3.0;
+                  ring_rst_n = 1'b0;
+                end
+                if (edge_index == release_edge) begin
+                  #15.0;
+                  ring_rst_n = 1'b1;
+                end
+              end
+            end
+            begin
+              repeat (2) @(posedge ring_clk);
+              #1.0;
+              if (gap == 0) begin
+                host.queue_joined(frame_a, 1'b1);
+              end else begin
+                host.send(frame_a);
+                host.idle(gap);
+              end
+              host.send(frame_b);
+            end
+          join
+
+          // B is lost with the reset when its first byte lands before the third edge after the release
+          if (gap == 0 && release_edge == 8) begin
+            host.idle(40);
+          end else begin
+            host.wait_frame(200, seen, stamp, arrived);
+            if (!arrived) begin
+              fail($sformatf("frame B %014h got nothing on ring_out, %s", frame_b, name));
+            end else if (seen != expected) begin
+              fail($sformatf("ring_out carried %014h instead of %014h, %s", seen, expected, name));
+            end else if (!kind[0] && stamp != host.last_sent_cycle + 1) begin
+              fail($sformatf("frame B forwarded %0d cycles after its first byte, %s", stamp - host.last_sent_cycle,
+                             name));
+            end
+          end
+          host.idle(20);
+          host.expect_idle(name);
+          host.expect_read(RegAgeTick, age_tick, $sformatf("AGE_TICK, %s", name));
+          host.expect_read(RegRingDrop, drops, $sformatf("RING_DROP, %s", name));
+        end
+      end
+    end
+    $display("note: %0d frame pairs sent through a ring reset", variant);
   endtask
 
   // A frame cut after its third byte, then a ring reset a few ns after the edge that

@@ -54,15 +54,22 @@ module ring_host (
     endcase
   endfunction
 
-  // Output monitor
+  // Output monitor. A ring reset that falls and rises between two edges still cuts the
+  // frame on ring_out, so it is remembered until the next edge.
+  bit reset_pulse = 1'b0;
+
+  always @(negedge ring_rst_n) begin
+    reset_pulse = 1'b1;
+  end
 
   always @(posedge ring_clk) begin
     cycle <= cycle + 1;
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || reset_pulse) begin
       if (out_valid) begin
         fail("ring_out_valid high while ring_rst_n is low");
       end
       byte_count = 0;
+      reset_pulse = 1'b0;
     end else if (out_valid) begin
       if (byte_count == 0) begin
         first_byte_cycle = cycle;

@@ -95,11 +95,6 @@ Open, with the best figure and its cause (signoff/pending lists the first two):
   about 0.1 ns optimistic once the database is routed and extracted again, as in release-10
   (+0.110 ns). Neither a larger margin nor a second repair after the ECO's route was tried
   (runs/release-11.rst).
-- A ring reset in the middle of a frame, with the previous node still sending, makes the node take
-  the rest of that frame as a new one. Two frames back to back can then decode as a write for this
-  node, which the core executes (a CTRL write that stops capture in the review's case), and a
-  shorter rest is counted in RING_DROP. The interface states the rule. It predates release 1.5 and
-  is not mended (doc/design_review.rst, Q2).
 - The flip-flops that decide a ring discard or a sample loss are reset asynchronously by their own
   domain's reset, and the two count toggles are not. A reset that reaches them unevenly within a
   flip-flop delay of a clock edge, while traffic is in passage, can count one event too many. It
@@ -129,6 +124,11 @@ Open, with the best figure and its cause (signoff/pending lists the first two):
 - The block is about twice the requirements' estimate of 32,000 cells; the specification's planned
   size is the measured 62,847 (runs/synth-1.rst).
 
+Closed in the RTL after release 1.5, not yet laid out and signed off: a ring reset in the middle of a
+frame, with the previous node still sending, no longer makes the node take the rest of that frame as
+a new one, which with a frame following back to back could decode as a write for this node. The
+receive byte position now has no reset (doc/plan.rst, Resets; doc/design_review.rst, Q1 and Q2;
+runs/ring-reset-1.rst).
 Closed in release-11 (1.5): the counts of RING_DROP and SMP_LOST for a discard or a loss just before
 a reset of its own domain (runs/ring-drop-2.rst).
 Closed in release-10 (1.4): the CSA #1 event-counter wrap, packets from transmitters up to 150 kHz
