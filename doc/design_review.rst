@@ -792,3 +792,47 @@ overlapping resets, power-up and test_mode were found without fault.
      - The plan and interface are updated, and the scan figures are those
        of the next layout.
      - Document change only.
+
+Review of the ring byte position change
+---------------------------------------
+
+The ring node's receive byte position lost its reset, so that the rest of a
+frame in passage is skipped after a ring reset. One reviewer who had no part
+in the change read the requirements, the changed RTL and interface, and
+simulated copies of the ring node and the benches. Ring resets at every
+point of a frame, short and long, with the next frame back to back or after
+a gap, for this node or to forward (480 cases), and resets during a
+back-to-back stream with responses and the one-frame buffer in use (654
+cases) gave the specified outcome. The core reset alone, test_mode, the
+unused position 7, the RING_DROP gating and the request and acknowledge
+toggles were worked through without fault, and the sample input and record
+output were found to have no framing that a reset could lose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BP1
+     - A ring that is never idle from power-up. With random start values
+       and back-to-back frames, two of five seeds executed 12 writes for
+       this node in 50 frames, built from tails and heads, and counted 37
+       discards. Before the change a ring reset put the position in step.
+     - medium
+     - The interface asks for ring_in_valid low at one ring_clk edge or
+       more before the first frame after power-up. A previous node that is
+       reset at power-up meets it. No RTL change.
+     - Document change. The four-state check below.
+   * - BP2
+     - The four-state check cannot see BP1. With ring_in_valid high from
+       time 0 the position stays unknown, but every output reads known,
+       since an unknown condition takes the else branch.
+     - low
+     - The four-state check requires the byte position to be known once
+       the ring reset is over. With ring_in_valid high from time 0 it
+       fails (61 unknown samples).
+     - tests/xcheck/run.sh.

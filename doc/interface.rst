@@ -172,7 +172,10 @@ bytes of a frame are counted from the first cycle with ring_in_valid high,
 and a frame can follow the previous one without a gap, with ring_in_valid
 staying high. The node goes on counting bytes through a ring reset, because
 the previous node is not reset with it and can go on sending. After power-up
-the count is defined from the first cycle with ring_in_valid low.
+ring_in_valid must be low at one rising edge of ring_clk or more before the
+first frame, and until then the node can take any byte as the first of a
+frame. A previous node that is reset at power-up meets this, since
+ring_out_valid is low during a ring reset.
 
 .. list-table::
    :header-rows: 1

@@ -1495,7 +1495,10 @@ Ring reset
     position would take the first byte after the release as byte 0, and the
     tail of one frame with the head of the next could decode as a write for
     this node. After power-up the position is defined from the first idle
-    cycle on ring_in. The drop toggle and u_rst_ring_count are
+    cycle on ring_in, so the interface asks for one before the first frame.
+    The four-state check requires the position to be known once the ring
+    reset is over, because an unknown position would still leave every
+    output known in simulation. The drop toggle and u_rst_ring_count are
     ring_clk flip-flops on the core reset. Note that the receive flip-flops
     that decide a discard are reset asynchronously while the drop toggle is
     not. If the ring reset reaches them unevenly within a flip-flop delay

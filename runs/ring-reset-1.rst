@@ -81,3 +81,23 @@ checks, among them, for the case above::
 
 The AGE_TICK count includes reads after the first wrong write, which keep
 the written value.
+
+Review
+------
+
+A review of the change (doc/design_review.rst, BP1 and BP2) simulated 1,134
+more reset cases without fault and found one weakness. With no reset, the
+position is put in step only by an idle cycle on ring_in, so a ring that is
+never idle from power-up is misframed, where a ring reset used to align it.
+The interface now asks for ring_in_valid low at one ring_clk edge or more
+before the first frame after power-up. The four-state check could not have
+seen it, because an unknown position leaves every output known in
+simulation, so it now requires the position to be known after the ring
+reset. On a copy of the check with ring_in_valid high from time 0 it
+failed::
+
+   XCHECK FAIL 2560000: ring byte position xxx
+   ...
+   XCHECK FAIL 61 unknown outputs
+
+and it passes on the committed bench.

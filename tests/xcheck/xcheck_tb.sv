@@ -83,6 +83,13 @@ module xcheck_tb;
         errors++;
         $display("XCHECK FAIL %0t: ring_out_data %h", $time, ring_out_data);
       end
+      // The receive byte position has no reset and is set by an idle cycle on ring_in. An
+      // unknown position would pass the output checks, since an unknown condition takes the
+      // else branch in simulation.
+      if ($isunknown(dut.u_ring.rx_position)) begin
+        errors++;
+        $display("XCHECK FAIL %0t: ring byte position %b", $time, dut.u_ring.rx_position);
+      end
     end
   end
 

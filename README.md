@@ -95,6 +95,11 @@ Open, with the best figure and its cause (signoff/pending lists the first two):
   about 0.1 ns optimistic once the database is routed and extracted again, as in release-10
   (+0.110 ns). Neither a larger margin nor a second repair after the ECO's route was tried
   (runs/release-11.rst).
+- The ring node's receive byte position has no reset, so after power-up it is put in step by the
+  first idle cycle on ring_in, and the interface asks for one before the first frame. A ring that is
+  never idle from power-up would be misframed and could execute writes made of frame tails and
+  heads (doc/design_review.rst, BP1). The four-state check requires the position to be known after
+  the ring reset.
 - The flip-flops that decide a ring discard or a sample loss are reset asynchronously by their own
   domain's reset, and the two count toggles are not. A reset that reaches them unevenly within a
   flip-flop delay of a clock edge, while traffic is in passage, can count one event too many. It
