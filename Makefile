@@ -179,7 +179,7 @@ build/eco/inputs.sha256: build/route/ble_capture.odb flow/setup.tcl flow/report_
 # database and antenna report of round N-1, so a failed round leaves no
 # build/eco/ble_capture.odb behind.
 build/eco/ble_capture.odb: build/eco/inputs.sha256
-	rm -f build/eco/ble_capture.odb build/eco/antenna_stop build/eco/round*.odb build/eco/antenna_after.count build/eco/antenna_after.rpt
+	rm -f build/eco/ble_capture.odb build/eco/antenna_stop build/eco/round*.odb build/eco/antenna_after.count build/eco/antenna_after.rpt build/eco/clock_released.txt
 	$(OPENROAD_RUN) -log build/eco/extract.log flow/eco_extract.tcl
 	$(call CLOCK_SLEW,build/route/ble_capture.odb,build/eco/before.spef,build/eco/clock_slew_route.rpt,)
 	$(OPENROAD_RUN) -log build/eco/openroad.log flow/eco.tcl

@@ -152,6 +152,25 @@ if {$pins eq {}} {
 # area (sg13g2_buf_8, 0.7254 um2 against the nor2's 0.2418) gives the same
 # metal about a third of the ratio.
 lassign [split_diode_pins $pins] diode_pins buffer_pins
+
+# A buffer in front of a clock pin would add to its insertion delay, so a
+# leaf pin that a diode did not mend is left.
+set gate_pins {}
+foreach pin $buffer_pins {
+    if {[dict exists $clock_prints [[[report_iterm $pin] getNet] getName]]} {
+        lappend clock_pins $pin
+    } else {
+        lappend gate_pins $pin
+    }
+}
+set buffer_pins $gate_pins
+if {$diode_pins eq {} && $buffer_pins eq {}} {
+    note "round $round: nothing to edit, [llength $clock_pins] pins on clock nets left [lrange $clock_pins 0 9]"
+    close $stream
+    file copy -force $out/round$previous.odb $out/ble_capture.odb
+    close [open $out/antenna_stop w]
+    exit
+}
 note "round $round: [llength $buffer_pins] gates with a diode beside them from an earlier round get a buffer [lrange $buffer_pins 0 9]"
 add_diodes $diode_pins
 add_gate_buffers $buffer_pins

@@ -58,13 +58,17 @@ proc add_diodes {pins} {
 }
 
 # Antenna pins split by their net
-# A diode on a clock net would reroute a held clock wire, which the route
-# rejects, so such a pin is left as it is; it stays in the report and fails
-# the antenna check of sign-off. Returns the other pins and the clock pins.
+# A diode on a clock net under the clock rule would reroute a held trunk
+# wire, which the route rejects, so such a pin is left as it is; it stays in
+# the report and fails the antenna check of sign-off. A leaf net carries no
+# rule and may be routed again: its pin gets a diode like a signal pin, and
+# the net is listed in clock_released.txt, so that the route expects its new
+# wire. Returns the signal and leaf pins, and the pins left.
 proc split_clock_pins {pins} {
-    global block clock_prints
+    global block clock_prints out
     set signal {}
     set clock {}
+    set released {}
     foreach pin $pins {
         # The database keeps the escapes of a name with two indices
         # (u_pfb.coeff2\[3\]\[4\]$_DFF_P_) and drops those of one with a
@@ -78,12 +82,20 @@ proc split_clock_pins {pins} {
             error "antenna report names an unknown instance $inst_name"
         }
         set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-        if {[dict exists $clock_prints [$net getName]]} {
-            lappend clock $pin
-        } else {
+        if {![dict exists $clock_prints [$net getName]]} {
             lappend signal $pin
+        } elseif {[$net getNonDefaultRule] eq "NULL"} {
+            lappend signal $pin
+            lappend released [$net getName]
+        } else {
+            lappend clock $pin
         }
     }
+    set stream_released [open $out/clock_released.txt a]
+    foreach name [lsort -unique $released] {
+        puts $stream_released $name
+    }
+    close $stream_released
     return [list $signal $clock]
 }
 

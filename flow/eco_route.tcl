@@ -194,14 +194,26 @@ foreach net [$block getNets] {
         lappend unrouted [$net getName]
     }
 }
+# Leaf clock nets that an antenna diode joined are routed again on purpose
+set released [dict create]
+if {[file exists $out/clock_released.txt]} {
+    set stream_released [open $out/clock_released.txt]
+    while {[gets $stream_released line] >= 0} {
+        dict set released $line 1
+    }
+    close $stream_released
+}
 set changed {}
+set rerouted {}
 set clock_count 0
 set stream_prints [open $out/clock_wires.txt]
 while {[gets $stream_prints line] >= 0} {
     lassign $line name print
     incr clock_count
     set net [$block findNet $name]
-    if {$net eq "NULL" || [wire_print [$net getWire]] ne $print} {
+    if {$net ne "NULL" && [dict exists $released $name]} {
+        lappend rerouted $name
+    } elseif {$net eq "NULL" || [wire_print [$net getWire]] ne $print} {
         lappend changed $name
     }
 }
@@ -214,6 +226,7 @@ foreach net [$block getNets] {
 }
 note "route: [llength $unrouted] unrouted nets [lrange $unrouted 0 9]"
 note "route: [llength $changed] of $clock_count clock nets with other wires [lrange $changed 0 9]"
+note "route: [llength $rerouted] leaf clock nets routed again for a diode [lrange $rerouted 0 9]"
 note "route: $ruled nets under the clock rule"
 
 # The database is written ahead of the extraction, which rewrites its wires.
