@@ -1609,7 +1609,7 @@ hold uncertainty, with 10 ns of input and output delay on every port.
 Every flip-flop becomes a scan flip-flop, and the chains are stitched after
 global placement. The spare flops, added after the stitch, are the exception
 (see Spare cells). The 13,177 flip-flops form eight chains of 1,647 or 1,648
-(run release-11).
+(run release-12).
 Chains 1 to 7 hold only core_clk flip-flops. Chain 0 starts with the ring_clk
 flip-flops, runs through a band of core_clk flip-flops and ends with the
 smp_clk flip-flops, with a lockup latch (sg13g2_dllrq_1) at each change of

@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something is listed here, failed ones too. Each has a
 short record beside this file. signoff.csv holds, under ble_capture, the
-figures of run release-11 (commit f2804b3, built at 14 threads), and under
+figures of run release-12 (commit d1b1d4f, built at 14 threads), and under
 counter_hold those of run candidate-2 of the ECO, each written by ``signoff run --only
 bench,size,placement,routing,power,slack,exceptions,constrained --record``
 on that build. Timing is at the
@@ -857,3 +857,30 @@ that change do not compare.
      - 0
      - 0
      - SIGNOFF FAIL, 28 passed (parasitics: spare_47_tie_low_1_net split by the extraction, whole in routing, LVS and the own net_pieces check; record: 272 excepted endpoints against 260); 63,405 cells, 1,591,534 um2; 106.77 mW; placed density 133 squares (runs/release-11.rst)
+   * - ring-reset-1
+     - d1b1d4f (tests with the RTL of e550736 before)
+     - top-level ring resets before and after the fix, make test, signoff --only lock,design,bench,mutants,coverage; review of the change
+     -
+     -
+     -
+     -
+     -
+     - 68 frame pairs across ring resets: 193 checks failed before (AGE_TICK written with 0xEB18 in the reported case), none after; mutants with the same six survivors; four-state check of the byte position fails with ring_in_valid high from time 0 (runs/ring-reset-1.rst)
+   * - release-12
+     - d1b1d4f
+     - sign-off (make signoff from a clean clone)
+     - +0.125
+     - 0.0
+     - +0.028
+     - 0
+     - 0
+     - SIGNOFF FAIL, 28 passed (antenna: one leaf clock pin at 213.54 against 200, left by the ECO; parasitics open under its 'tool:' row on spare_9_tie_low_1_net); 63,402 cells, 1,594,413 um2; 107.10 mW; placed density 133 squares (runs/release-12.rst)
+   * - antenna-clock-1
+     - d1b1d4f (flow of the next commit)
+     - ECO and final stages on a copy of release-12's routed database; signoff --only antenna,routing,parasitics,slack,clocks,electrical,lvs
+     - +0.119
+     - 0.0
+     - +0.028
+     - 0
+     - not run
+     - antenna nets after the ECO 1 before, 0 after; antenna, routing, slack, clocks, electrical and LVS PASS, parasitics open as in release-12 (runs/antenna-clock-1.rst)

@@ -1,18 +1,18 @@
 name,figure,value
 ble_capture,bench_sustained_msps,80
-ble_capture,cell_area_um2,1.59153e+06
+ble_capture,cell_area_um2,1.59441e+06
 ble_capture,core_area_um2,3.70908e+06
 ble_capture,die_area_um2,3.79099e+06
 ble_capture,excepted_endpoints,272
 ble_capture,exceptions,14
-ble_capture,hold_slack_ns,0.028963
+ble_capture,hold_slack_ns,0.027735
 ble_capture,max_delays_ns,59.642
 ble_capture,period_ns,7.142
-ble_capture,power_mw,106.765
-ble_capture,setup_slack_ns,0.105264
-ble_capture,synth_cells,63405
-ble_capture,timed_endpoints,63037
-ble_capture,wire_length_um,5.46289e+06
+ble_capture,power_mw,107.101
+ble_capture,setup_slack_ns,0.125456
+ble_capture,synth_cells,63402
+ble_capture,timed_endpoints,63031
+ble_capture,wire_length_um,5.48041e+06
 counter_hold,bench_sustained_msps,80
 counter_hold,cell_area_um2,1.57817e+06
 counter_hold,core_area_um2,3.70908e+06

@@ -10,7 +10,7 @@ table from CONNECT_IND PDUs, and matched packets leave at the east end as timest
 32-bit valid/ready stream. Configuration and counters are reached over a daisy-chained register
 ring. The block is a 5:1 strip, 4,322.88 x 876.96 um, with five SRAM macros in each of its two rows.
 
-![Routed block, run release-11: macros grey, cells coloured by unit (west units blue, pfb_filter and dft40 green, demod orange, link_matcher red, conn_learner purple, record_builder brown), spare cells magenta, the core_clk trunk black](runs/release-11-units.png)
+![Routed block, run release-12: macros grey, cells coloured by unit (west units blue, pfb_filter and dft40 green, demod orange, link_matcher red, conn_learner purple, record_builder brown), spare cells magenta, the core_clk trunk black](runs/release-12-units.png)
 
 The specification is in doc/plan.rst (the design, memories bit by bit, clocking, floorplan and the
 derived budgets) and doc/interface.rst (ports, ring frames, registers, records and the outcome
@@ -19,24 +19,34 @@ block, and doc/design_review.rst keeps the reviews of the plan and of its change
 
 ## Status
 
-**Not signed off.** Release 1.5 is commit f2804b3. Its `make signoff` from a clean clone, run
-release-11 (runs/release-11.rst), gave **SIGNOFF FAIL, 28 passed**. The parasitics check failed on
-one net, a tie-low net of a spare group, which the check's extraction leaves in two pieces although
-the routing check, LVS and an own check find it whole. That failure now stands in signoff/pending as
-a 'tool:' row. The record check failed because the change added 12 excepted endpoints to
-release-10's 260, and runs/signoff.csv was recorded again from this build. The own placed-density
-check still fails. Release 1.4 (commit 96fd46e, run release-10) gave SIGNOFF PASS, 30 passed, with
-the same own check failing, as did releases 1.2, 1.1 and 1.0. Release 1.3 was never released. The
-table below gives release-11's figures.
+**Not signed off.** Release 1.6 is commit d1b1d4f. Its `make signoff` from a clean clone, run
+release-12 (runs/release-12.rst), gave **SIGNOFF FAIL, 28 passed**. The antenna check failed on one
+pin of a leaf clock net (ratio 213.54 against 200), which the flow's ECO had left because it held
+every clock wire. The flow after release 1.6 gives such a pin a diode and routes its leaf net again
+with the edit. On a copy of release-12's build that change left no antenna net, and the antenna,
+routing, slack, clocks, electrical and LVS checks passed (runs/antenna-clock-1.rst), but it has not
+been through a release run. The parasitics check is open under its 'tool:' row in signoff/pending,
+this time on spare_9_tie_low_1_net, which the routing check, LVS and the own check net_pieces find
+whole. The own placed-density check still fails. Release 1.5 (commit f2804b3, run release-11) gave
+SIGNOFF FAIL, 28 passed, and release 1.4 (commit 96fd46e, run release-10) SIGNOFF PASS, 30 passed,
+with the same own check failing, as did releases 1.2, 1.1 and 1.0. Release 1.3 was never released.
+The table below gives release-12's figures.
 
-Release 1.5 mends the counting of SMP_LOST and RING_DROP around a reset of their own domain, and lays
-the block out again in one new run of the same flow, outline, floorplan and constraints. A frame
-discarded a few ns before a ring reset, or a sample lost just before a sample reset, could go
-uncounted, because each domain's reset cleared the event toggle that carries the count into the
-core, and the core then ignored changes around the reset. Both toggles are now cleared only by the
-core reset, released on their own clocks by two new reset synchronizers, and the core counts every
-change (doc/plan.rst, Register ring; runs/ring-drop-2.rst). The change was reviewed again
-(doc/design_review.rst, findings Q1 to Q5). Two of its findings are listed as open below.
+Release 1.6 mends the ring node's handling of a ring reset in the middle of a frame, and lays the
+block out again in one new run of the same flow, outline, floorplan and constraints. The previous
+node is not reset with this one and can go on sending the frame in passage. The node took the first
+byte after the reset as the start of a new frame, so the rest of one frame and the head of the next
+could decode as a write for this node, which the core executed. The receive byte position now has no
+reset, so the rest of that frame is skipped and not counted, and the next frame is taken from its
+first byte (doc/plan.rst, Resets; runs/ring-reset-1.rst). A new top-bench test sends 68 pairs of
+frames across ring resets. The change was reviewed (doc/design_review.rst, BP1 and BP2). After
+power-up the node now needs one idle cycle on ring_in before the first frame, which the interface
+states, and the four-state check, from the commit after d1b1d4f, requires the position to be known.
+The change would have fitted a metal-only ECO, but a new run takes as long to release and does not
+carry release-11's layout with its failed parasitics check.
+
+Release 1.5 cleared the event toggles of SMP_LOST and RING_DROP only with the core reset, so that a
+discard or a loss just before a reset of its own domain is counted (runs/ring-drop-2.rst).
 
 Release 1.4 made the CSA #1 event counter wrap at 65,527, so that a link keeps its hop across the
 wrap (runs/csa1-wrap-1.rst), and made the demodulator remove the carrier offset, so that packets up
@@ -49,57 +59,64 @@ runs/eco-counter-hold.rst) but never released, and the new layout no longer need
 patch and sign-off configuration stay in eco/counter_hold, outside the build and CI, and run at
 commit 3829456 (`make counter-hold` and `make signoff` there).
 
-runs/signoff.csv holds the figures of run release-11 (rows ble_capture), written (`--record`) from
-its build, and of the ECO's candidate-2 (rows counter_hold). Figures are from run release-11 of
-commit f2804b3 unless a row names another run.
+runs/signoff.csv holds the figures of run release-12 (rows ble_capture), written (`--record`) from
+its build, and of the ECO's candidate-2 (rows counter_hold). Figures are from run release-12 of
+commit d1b1d4f unless a row names another run.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.1053 / +1.9639 / +2.5953 ns (slow with maximum RC, typical, fast); 0.143 ns aimed at and not reached (Open) | release-11, f2804b3 |
-| Hold, slow and fast | uncertainty 0.05 ns | func +0.1110 / +0.0616 / +0.0290 ns and shift +0.1110 / +0.0616 / +0.0290 ns (slow, typical, fast) | release-11, f2804b3 |
-| Scan shift | 25 MHz | shift setup +17.505 ns at slow; all 8 chains shift 3,360 cycles without a wrong bit (tests/scan/run.sh on the final database) | release-11, f2804b3 |
-| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.288 ns at slow and 0.123 ns at fast; insertion delay 2.586 ns at slow (latest register, mean 2.444 ns), 1.168 ns at fast (flow/report_clock_skew.py with sign-off's parasitics, with the planned SRAM lead added to every macro clock pin) | release-11, f2804b3 |
-| Clock-pin slew | 0.35 ns at slow; sign-off holds 150 ps at typical | worst 79.6 ps at typical, u_dft.g_column[4].value_re[3][6] after the ECO; clocks check 22 of 22 | release-11, f2804b3 |
-| Power on the sustained workload | no limit since release 1.2's 125.0 mW | **106.77 mW** at typical: registers 52.14, clock network 28.67, other logic 13.62, macros 12.33 mW | release-11, f2804b3 |
-| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-11, f2804b3 |
-| Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | release-11 own checks (unit_12_cycle), f2804b3 |
+| Core clock at slow, 1.08 V, 125 C, long-life derate | 7.142 ns, setup uncertainty 0.21 ns, cell derate 1.092 | func setup +0.1255 / +1.9590 / +2.5951 ns (slow with maximum RC, typical, fast); 0.143 ns aimed at and not reached (Open) | release-12, d1b1d4f |
+| Hold, slow and fast | uncertainty 0.05 ns | func +0.1111 / +0.0606 / +0.0277 ns and shift +0.1111 / +0.0605 / +0.0278 ns (slow, typical, fast) | release-12, d1b1d4f |
+| Scan shift | 25 MHz | shift setup +17.483 ns at slow; all 8 chains shift 3,360 cycles without a wrong bit (tests/scan/run.sh on the final database) | release-12, d1b1d4f |
+| Core skew, insertion delay | 0.6 ns, 3.0 ns | skew 0.311 ns at slow and 0.177 ns at fast; insertion delay 2.629 ns at slow (latest register, mean 2.461 ns), 1.176 ns at fast (flow/report_clock_skew.py with sign-off's parasitics, with the planned SRAM lead added to every macro clock pin) | release-12, d1b1d4f |
+| Clock-pin slew | 0.35 ns at slow; sign-off holds 150 ps at typical | worst 83.5 ps at typical, u_dft.g_column[4].value_re[1][7] after the ECO; clocks check 22 of 22 | release-12, d1b1d4f |
+| Power on the sustained workload | no limit since release 1.2's 125.0 mW | **107.10 mW** at typical: registers 52.10, clock network 28.89, other logic 13.79, macros 12.33 mW | release-12, d1b1d4f |
+| Sustained workload | 80 Msps accepted without loss | 80 Msps (bench_sustained_msps) | release-12, d1b1d4f |
+| Detection to link result | at most 12 core cycles | 8 cycles from the detection register to the response register, real matcher (tb/unit/lookup_path_tb.sv) | release-12 own checks (unit_12_cycle), d1b1d4f |
 | Carrier offset and drift | the Core Specification's transmitter (150 kHz off, 50 kHz drift) | top level: 48 packets at +-40, +-75, +-100 and +-150 kHz through the sample port, all recorded with a good CRC (carrier_offset case, 45 dB); unit bench: also a 251-byte packet drifting 50 kHz at 400 Hz/us (tb/unit/demod_tb.sv); 4 of 200 lost at 20 dB, 23 at 17 dB | runs/demod-offset-2.rst, runs/demod-offset-3.rst |
-| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,405 cells with the 10 macros after synthesis (sign-off's synth_cells); size check PASS | release-11, f2804b3 |
-| Cell area | release 1.2's 1,578,169 um2, spares included | **1,591,534 um2** (sign-off's cell_area_um2) | release-11, f2804b3 |
-| Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.3% | release-11, f2804b3 |
-| Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew, load or fanout limit (electrical, 19 of 19) | release-11, f2804b3 |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes (6 of 6); every non-leaf clock net on Metal4 and Metal5 under the double-width rule (own check) | release-11, f2804b3 |
-| Antenna ratio | the PDK's rules | no net over the ratio (antenna check PASS) | release-11, f2804b3 |
-| DRC, LVS | no violation | DRC clean (drc, 3 of 3); LVS clean (12 of 12) | release-11, f2804b3 |
-| Parasitics | every loaded net extracted | **parasitics check FAIL on spare_47_tie_low_1_net**, split by the extraction; the own check net_pieces finds all 84,655 routed nets in one piece ('tool:' row) | release-11, f2804b3 |
-| Static IR drop | 3% per rail | 0.09% (1.08 mV) on VDD and 0.14% (1.66 mV) on VSS at 106.77 mW, fed at the 517 crossings of the chip's TopMetal2 straps (ir, 2 of 2) | release-11, f2804b3 |
-| Coverage | 90% of lines and branches | 97.1% of lines, 94.7% of branches | release-11, f2804b3 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | release-11, f2804b3 |
-| Placed density (own check) | no 20 um square over 90% | **133 squares over 90%, worst 100.0% at x 840 um, y 180 um** (release-10: 134, release 1.2: 111) | release-11, f2804b3 |
+| Size | 62,847 cells planned (the specification's 32,000 was an estimate) | 63,402 cells with the 10 macros after synthesis (sign-off's synth_cells); size check PASS | release-12, d1b1d4f |
+| Cell area | release 1.2's 1,578,169 um2, spares included | **1,594,413 um2** (sign-off's cell_area_um2) | release-12, d1b1d4f |
+| Outline and starting utilization | die 4,322.88 x 876.96 um (3.79 mm2), 52% | as specified; 52.3% | release-12, d1b1d4f |
+| Max transition and load | 0.35 ns clock, 0.75 ns data, the Liberty's loads | no pin over its slew, load or fanout limit (electrical, 19 of 19) | release-12, d1b1d4f |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes (6 of 6); every non-leaf clock net on Metal4 and Metal5 under the double-width rule (own check) | release-12, d1b1d4f |
+| Antenna ratio | the PDK's rules | **antenna check FAIL: clknet_5_12__leaf_core_clk_spine_6_north at 213.54 against 200** on Metal2 at u_learn.end_hit[0]/CLK, left by the ECO; 0 nets on a copy with the ECO of the next commit (runs/antenna-clock-1.rst) | release-12, d1b1d4f |
+| DRC, LVS | no violation | DRC clean (drc, 3 of 3); LVS clean (12 of 12) | release-12, d1b1d4f |
+| Parasitics | every loaded net extracted | **parasitics check open on spare_9_tie_low_1_net**, split by the extraction; the own check net_pieces finds all 84,870 routed nets in one piece ('tool:' row) | release-12, d1b1d4f |
+| Static IR drop | 3% per rail | 0.10% (1.22 mV) on VDD and 0.15% (1.80 mV) on VSS at 107.10 mW, fed at the 517 crossings of the chip's TopMetal2 straps (ir, 2 of 2) | release-12, d1b1d4f |
+| Coverage | 90% of lines and branches | 97.1% of lines, 94.7% of branches | release-12, d1b1d4f |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | release-12, d1b1d4f |
+| Placed density (own check) | no 20 um square over 90% | **133 squares over 90%, worst 100.0% at x 840 um, y 680 um** (release-11: 133, release-10: 134, release 1.2: 111) | release-12, d1b1d4f |
 
-Open, with the best figure and its cause (signoff/pending lists the first two):
+Open, with the best figure and its cause (signoff/pending lists the second and third):
 
-- Placed density: 133 squares of 20 um over 90% in the placed release-11. Rows of scan flip-flops
-  along the macro halos in the front stretch set it (release-10: 134, release-9: 115, release-7:
+- Antenna: in release-12 one pin of a leaf clock net, u_learn.end_hit[0]/CLK on
+  clknet_5_12__leaf_core_clk_spine_6_north, is at 213.54 against 200 on Metal2. The ECO left it,
+  because it held every clock wire through its route. The ECO after d1b1d4f gives a leaf pin a
+  diode and routes its net again, and on a copy of release-12's build it left no antenna net, with
+  the antenna, routing, slack, clocks, electrical and LVS checks passing (runs/antenna-clock-1.rst).
+  DRC and a `make signoff` of that flow have not been run.
+- Placed density: 133 squares of 20 um over 90% in the placed release-12. Rows of scan flip-flops
+  along the macro halos in the front stretch set it (release-11: 133, release-10: 134, release-9: 115, release-7:
   111, release-6: 133, release-3: 147). Four attempts are recorded in runs/density-1.rst and
   runs/density-2.rst. Padded legalization reached 33 squares but made setup at global routing worse
-  in both pairs of runs, so it is off. No new attempt was made in release 1.5.
-- Parasitics (tool): the signoff command's extraction splits spare_47_tie_low_1_net in two where
-  four Metal2 segments and a Via1 meet, so the parasitics check fails on that net and the hand-off
-  SPEF files leave its loads unannotated, which fails their read-back. The routing check, LVS and
-  the own check net_pieces (flow/check_net_pieces.py, all 84,655 routed nets) find it whole. The
-  flow's own extraction shows the same split, but no flow step reroutes such a net yet
-  (runs/release-11.rst).
-- Setup margin: +0.105 ns at slow, short of the 0.143 ns (2% of the period) that release 1.2
+  in both pairs of runs, so it is off. No new attempt was made in releases 1.5 and 1.6.
+- Parasitics (tool): the signoff command's extraction splits one tie-low net of a spare group in
+  two, spare_9_tie_low_1_net in release-12 and spare_47_tie_low_1_net (where four Metal2 segments
+  and a Via1 meet) in release-11, so the parasitics check fails on that net, and the hand-off SPEF
+  files leave its loads unannotated (4 in release-12), which fails their read-back. The routing check,
+  LVS and the own check net_pieces (flow/check_net_pieces.py, all 84,870 routed nets of
+  release-12) find it whole. The flow's own extraction showed the same split in release-11, but no
+  flow step reroutes such a net yet (runs/release-11.rst, runs/release-12.rst).
+- Setup margin: +0.125 ns at slow, short of the 0.143 ns (2% of the period) that release 1.2
   reached (+0.158 ns) and that was listed as closed. The ECO repairs to 0.2 ns on a view that is
-  about 0.1 ns optimistic once the database is routed and extracted again, as in release-10
-  (+0.110 ns). Neither a larger margin nor a second repair after the ECO's route was tried
-  (runs/release-11.rst).
+  0.08 to 0.1 ns optimistic once the database is routed and extracted again, as in release-10
+  (+0.110 ns) and release-11 (+0.105 ns). Neither a larger margin nor a second repair after the
+  ECO's route was tried (runs/release-11.rst, runs/release-12.rst).
 - The ring node's receive byte position has no reset, so after power-up it is put in step by the
   first idle cycle on ring_in, and the interface asks for one before the first frame. A ring that is
   never idle from power-up would be misframed and could execute writes made of frame tails and
-  heads (doc/design_review.rst, BP1). The four-state check requires the position to be known after
-  the ring reset.
+  heads (doc/design_review.rst, BP1). The four-state check, from the commit after d1b1d4f, requires
+  the position to be known after the ring reset.
 - The flip-flops that decide a ring discard or a sample loss are reset asynchronously by their own
   domain's reset, and the two count toggles are not. A reset that reaches them unevenly within a
   flip-flop delay of a clock edge, while traffic is in passage, can count one event too many. It
@@ -129,11 +146,10 @@ Open, with the best figure and its cause (signoff/pending lists the first two):
 - The block is about twice the requirements' estimate of 32,000 cells; the specification's planned
   size is the measured 62,847 (runs/synth-1.rst).
 
-Closed in the RTL after release 1.5, not yet laid out and signed off: a ring reset in the middle of a
-frame, with the previous node still sending, no longer makes the node take the rest of that frame as
-a new one, which with a frame following back to back could decode as a write for this node. The
-receive byte position now has no reset (doc/plan.rst, Resets; doc/design_review.rst, Q1 and Q2;
-runs/ring-reset-1.rst).
+Closed in release-12 (1.6): a ring reset in the middle of a frame, with the previous node still
+sending, no longer makes the node take the rest of that frame as a new one, which with a frame
+following back to back could decode as a write for this node. The receive byte position has no
+reset (doc/plan.rst, Resets; doc/design_review.rst, Q1 and Q2; runs/ring-reset-1.rst).
 Closed in release-11 (1.5): the counts of RING_DROP and SMP_LOST for a discard or a loss just before
 a reset of its own domain (runs/ring-drop-2.rst).
 Closed in release-10 (1.4): the CSA #1 event-counter wrap, packets from transmitters up to 150 kHz
@@ -202,6 +218,7 @@ The design is flat, so the timing that `signoff` reports is its flat timing.
 | 1.3 | not released (ECO at 3829456) | candidate-2 only (runs/eco-counter-hold.rst) | SIGNOFF FAIL, 30 passed (record) | placed_density FAIL (111 squares) | no |
 | 1.4 | 96fd46e | release-10 (runs/release-10.rst), 2026-12-24 | SIGNOFF PASS, 30 passed | placed_density FAIL (134 squares) | no |
 | 1.5 | f2804b3 | release-11 (runs/release-11.rst), 2026-12-24 | SIGNOFF FAIL, 28 passed (parasitics on one spare tie net, now a 'tool:' row; record) | placed_density FAIL (133 squares) | no |
+| 1.6 | d1b1d4f | release-12 (runs/release-12.rst), 2026-12-24 | SIGNOFF FAIL, 28 passed (antenna on one leaf clock pin; parasitics open under its 'tool:' row) | placed_density FAIL (133 squares) | no |
 
 Release 1.0 is commit ea94990. `make signoff` ran once from a clean clone of it, with an empty HOME
 and the default of 8 threads, as run release-3 (runs/release-3.rst), from 18:02 UTC on 2026-12-21:
@@ -253,8 +270,41 @@ back except the three SPEF files, which leave the split net's loads unannotated.
 for the parasitics check and the own check net_pieces were added after the run, in the commits
 that record it. `--release` was not run, because items are open.
 
+Release 1.6 is commit d1b1d4f. `make signoff` ran once from a clean clone of it beside the locked
+limits, with an empty HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, as run release-12
+(runs/release-12.rst), from 21:14:01 UTC on 2026-12-24: the flow reached the final database at
+22:17, the signoff command ran from about 22:23 to 23:50 (its DRC decks took 4,995 s) and gave
+SIGNOFF FAIL, 28 passed, with antenna failed and parasitics open. The own checks gave eight PASS and
+placed_density FAIL, so `make signoff` ended at 23:50:55 with an error, after 2 h 37 min in all.
+The record and the hand-off views were made from a hard-linked copy of its build. Commits after
+d1b1d4f add the four-state check of the ring byte position, the power-up rule of the interface, the
+ECO's diode on a leaf clock pin (not yet released) and the records and documents of release-12.
+`--release` was not run, because items are open.
+
 Release 1.3 (counter hold as a metal-only ECO on release 1.2's layout) was never released. Its
 scripts, patch and sign-off configuration run at commit 3829456 (runs/eco-counter-hold.rst).
+
+Between 1.5 and 1.6:
+
+- Function: the ring node's receive byte position has no reset, so the rest of a frame in passage
+  after a ring reset is skipped and not counted, and the next frame is taken from its first byte.
+- Layout: one new run of the same flow, outline, floorplan, constraints and settings at 14 threads.
+
+| Figure (sign-off unless named) | 1.5 (release-11) | 1.6 (release-12) |
+| --- | --- | --- |
+| synthesized cells with the macros (synth_cells) | 63,405 | 63,402 |
+| cell_area_um2 (spares included) | 1,591,534 | 1,594,413 |
+| power_mw (sustained workload, typical) | 106.77 | 107.10 |
+| func setup slow / typical / fast, ns | +0.1053 / +1.9639 / +2.5953 | +0.1255 / +1.9590 / +2.5951 |
+| func hold slow / typical / fast, ns | +0.1110 / +0.0616 / +0.0290 | +0.1111 / +0.0606 / +0.0277 |
+| shift setup slow, hold fast, ns | +17.505, +0.0290 | +17.483, +0.0278 |
+| clock-pin slew at typical after the ECO | 79.6 ps | 83.5 ps |
+| core_clk skew slow / fast (own check) | 0.288 / 0.123 ns | 0.311 / 0.177 ns |
+| core_clk latest insertion slow / fast (own check) | 2.586 / 1.168 ns | 2.629 / 1.176 ns |
+| static IR drop, VDD / VSS | 1.08 / 1.66 mV | 1.22 / 1.80 mV |
+| excepted endpoints | 272 | 272 |
+| antenna nets over the ratio | 0 | 1 (leaf clock pin) |
+| placed density, squares over 90% | 133 | 133 |
 
 Between 1.4 and 1.5:
 
