@@ -149,7 +149,8 @@ Open, with the best figure and its cause (signoff/pending lists the second and t
 Closed in release-12 (1.6): a ring reset in the middle of a frame, with the previous node still
 sending, no longer makes the node take the rest of that frame as a new one, which with a frame
 following back to back could decode as a write for this node. The receive byte position has no
-reset (doc/plan.rst, Resets; doc/design_review.rst, Q1 and Q2; runs/ring-reset-1.rst).
+reset, and the top bench's ring reset run covers it with frames_through_ring_reset (doc/plan.rst,
+Resets; doc/design_review.rst, Q1 and Q2; runs/ring-reset-1.rst).
 Closed in release-11 (1.5): the counts of RING_DROP and SMP_LOST for a discard or a loss just before
 a reset of its own domain (runs/ring-drop-2.rst).
 Closed in release-10 (1.4): the CSA #1 event-counter wrap, packets from transmitters up to 150 kHz
